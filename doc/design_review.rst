@@ -1,0 +1,154 @@
+==========================
+Serifos-HRW design review
+==========================
+
+The architecture was reviewed twice before the RTL: once as first planned, and again after the fixes, against the
+reset, steering and throughput rules that those fixes had added. Each finding below was shown with a failing case,
+and each is fixed in the design that the Serifos-HRW specification describes. The last column names the bench run
+or flow run that covers it. Bench runs are named by their plusargs.
+
+First review
+============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - A lane's lookup waits in a busy bank while its later lookup goes to an idle bank. Both banks grant in the
+       same cycle, the two responses meet at the lane's one response register, one is lost and the lane runs out
+       of tags.
+     - high
+     - The four bank grants are one allocation per cycle: table port first, then lanes in rotating priority, at
+       most ``RULE_LOOKUPS`` grants to a lane.
+     - ``+test=contention``, with the assertions that every tag returns once
+   * - DR-2
+     - A reset of one clock domain leaves a handshake half toggled. A retried table write then completes OKAY
+       without reaching the core, or the core runs a stale command after release.
+     - high
+     - Both halves of every handshake are cleared by either reset, each through a synchronizer in its own clock.
+       Table and counter accesses end with ERROR while the core is in reset or clearing. Staging registers are
+       locked while a request is outstanding.
+     - ``+test=cdc_resets``, ``+test=resets``
+   * - DR-3
+     - A core reset in mid-message leaves trailing descriptors of the cut message in the queue, and every later
+       message is edited with the previous one's fields.
+     - high
+     - The first item of a message is marked on both ingress streams and on egress. After a core reset each stream
+       is dropped to its next mark, and a cut message is lost.
+     - ``+test=resets``
+   * - DR-4
+     - A hashed, direct-mapped rule table cannot hold ordinary rule sets. A full set of 1,024 rules loses about a
+       third to collisions.
+     - high
+     - The key {flow class, field ID} indexes the 1,024 rows directly, so every rule set loads. Strings are shared,
+       64 per bank, and a load that exceeds them is reported as FULL.
+     - ``+test=tables``
+   * - DR-5
+     - A steering change moves a flow to the other lane while its earlier message still waits in the old lane,
+       and the flow leaves egress out of order.
+     - medium
+     - One table per ingress port, own lane at reset. A change applies at a message boundary once every message
+       that the port sent has left egress.
+     - ``+test=steering``
+   * - DR-6
+     - A rule and its string written in two operations are seen half updated by a lookup in between.
+     - medium
+     - A rule write carries its string, and both land in one grant slot of the bank.
+     - ``+test=tables``, rewriting rules under lookups
+   * - DR-7
+     - Whole-message ping-pong buffers idle when long and short messages alternate: 24 words in 40 cycles, or
+       154 Gb/s.
+     - high
+     - Cut-through edit from the first staged word, with words interleaved over the two byte RAMs.
+     - ``+test=workload``
+   * - DR-8
+     - Every field written to and read from the single-port descriptor RAM caps a lane at half a field per cycle,
+       or 160 Gb/s for 40-byte fields.
+     - high
+     - Descriptors go straight from the ingress queue to the fetch while it keeps up. Only a backlog is read from
+       the RAM.
+     - ``+test=workload`` with 30-byte fields, ``+test=backlog``
+   * - DR-9
+     - A two-entry buffer behind a ready that takes three edges to act overflows. Eight tags against a nine-cycle
+       round trip allow 0.89 lookups per cycle.
+     - high
+     - Receive buffers of at least four entries with ready dropping at two free, 12 result entries with 4-bit
+       tags, and the fetch moving to the next message at once.
+     - ``+test=contention`` and ``+test=backlog`` with the overflow assertions, ``+test=short_messages``
+   * - DR-10
+     - The rule partition's macro column (271 um) is taller than the partition that two 130 um lanes allow.
+     - high
+     - A rule partition about 290 um tall and lanes about 141 um tall, with the widths set from the areas.
+     - Floorplan check of each partition
+   * - DR-11
+     - The 700 crossover nets between the two lanes of a side must pass in the side strip, which has 580 usable
+       tracks at 12 um.
+     - high
+     - Side strips of about 22 um, and the second lane of each side mirrored so that the ingress pin groups
+       face each other.
+     - Global route of the top, no overflow in the side strips
+   * - DR-12
+     - A size rule on synthesized cells picks two lookups per lane, which places about 160,000 cells and fills
+       78% of the rule partition with RAMs.
+     - medium
+     - One lookup per lane for this floorplan. Cells are counted at synthesis and placement, and the outlines carry
+       25% for tree, hold buffers and repair.
+     - Cell counts at synthesis and placement in runs/
+
+Second review
+=============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-13
+     - After a core reset, one ingress stream has already passed the first item of a message that the other has
+       not reached. Dropping each to its next mark then pairs message k's words with message k+1's descriptors.
+     - high
+     - A 2-bit message number on both streams. After a reset the stream that is one behind is dropped to its next
+       mark until the numbers agree.
+     - ``+test=resets``
+   * - DR-14
+     - A message without fields has no descriptor, so pairing by order joins its words with the next message's
+       descriptors.
+     - high
+     - Such a message carries one null descriptor, which is neither looked up nor applied.
+     - ``+test=actions``, ``+test=random +seed=1``, ``+test=random +seed=2``
+   * - DR-15
+     - A steering write that completes only when the new table applies holds the AHB bus for as long as an egress
+       port is stalled.
+     - medium
+     - The write is stored at once and ends OKAY with a pending bit in STATUS. A second write to that port while
+       pending ends with ERROR.
+     - ``+test=steering``
+   * - DR-16
+     - A reset synchronizer whose output asserts asynchronously reaches synchronous-reset flops of a running domain
+       inside their setup window, so some flops reset a cycle late.
+     - high
+     - Two plain stages after the two asynchronous ones, so the synchronized reset changes only at clock edges.
+       They count in the minimum reset lengths.
+     - ``+test=resets`` and ``+test=cdc_resets`` at the minimum length
+   * - DR-17
+     - After one egress stall, descriptor RAM writes and reads alternate, the fetch never catches up, and the lane
+       stays at half a field per cycle.
+     - high
+     - Descriptor RAM reads have priority whenever the fetch can issue, so a backlog always clears.
+     - ``+test=backlog``
+   * - DR-18
+     - With the even and odd word RAMs restarted at every message, one-word messages all land in the even RAM,
+       where ingress writes and edit reads collide.
+     - medium
+     - The alternation continues across messages.
+     - ``+test=short_messages``

@@ -1,0 +1,1158 @@
+==========================
+Serifos-HRW specification
+==========================
+
+Serifos-HRW is the header edit stage of a layer-7 load balancer with four 200 GbE ports. The upstream parser
+splits each HTTP/1.x request or response header into fields and sends the header bytes with one descriptor per
+field. We look up a rule for each field, delete it, replace its value, or insert a new line before or after it,
+and send the edited header on as a packed stream. Bodies bypass the block.
+
+The block is built in ASAP7 with a 1.0 GHz core clock. It has three levels.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 16 14 12 40
+
+   * - Level
+     - Module
+     - Instances
+     - Planned cells
+     - SRAMs
+   * - lane partition
+     - ``hrw_lane``
+     - ``u_lane0`` to ``u_lane3``
+     - 21,000 each
+     - two ``fakeram7_64x256`` (message bytes), one ``fakeram7_256x32`` (descriptors)
+   * - rule partition
+     - ``hrw_rules``
+     - ``u_rules``
+     - 20,000
+     - four ``fakeram_256x64`` (rules), four ``fakeram7_64x256`` (strings)
+   * - top
+     - ``hrw_top``
+     -
+     - 10,000 of its own
+     - none
+
+That is about 114,000 cells and 20 SRAMs. The lane is hardened once and placed four times. The partitions take
+no parameter overrides, so all sizes live in the package ``hrw_pkg``. The ports and registers are given in the
+Serifos-HRW interface document, and this document refers to it for the bit layouts.
+
+
+Data flow
+=========
+
+Take one request arriving on ingress port 0. Its header words go into the ingress flops of the top, and the west
+steering unit looks up entry ``hash[5:0]`` of port 0's table to pick lane 0 or lane 1. Say lane 0. The lane
+stores the words in one of its two message slots and the descriptors in its descriptor queue. For each field the
+fetch sends the key {flow class, field ID} to the rule partition, which answers six cycles later with a hit bit,
+the 64-bit rule and the 256-bit string word of the rule's bank. The edit engine then walks the message word by
+word, drops the bytes of deleted fields, puts replacement values and inserted lines in place, and packs the result
+into 32-byte words. Egress port 0 carries the result. A message starts in the edit as soon as its first word is stored
+and the fields that reach into that word have their rules, so a long header is edited while its tail is still
+arriving.
+
+Each lane takes and emits one 32-byte word per cycle and resolves one rule per cycle. The rule partition serves
+all four lanes from four bank pairs, one lookup per bank per cycle.
+
+The sizing parameter ``RULE_LOOKUPS`` is the number of lookups a lane can issue per cycle. The build value is 1.
+At 2 each lane gets two request and response ports and the rule partition eight bank pairs (28 SRAMs), which
+would fill 78% of the core of the rule partition with RAM, so this floorplan is for 1. The RTL elaborates at both
+values.
+
+
+Clocks, resets and modes
+========================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 22 22 42
+
+   * - Clock
+     - Period
+     - Source
+     - Domain
+   * - ``core_clk``
+     - 1.000 ns, 0.9615 ns in the ECO revision
+     - north edge, centre
+     - lanes, rule partition, top datapath, steering, counters
+   * - ``hclk``
+     - 2.5 ns, asynchronous
+     - north edge
+     - AHB-Lite slave and register file, at the top only
+
+The partitions see ``core_clk`` alone. All crossings between the two clocks are at the top and goes through one of
+two wrappers: ``hrw_sync2``, a two-flop synchronizer for levels, and ``hrw_cdc_word``, a toggle handshake that
+carries a held word each way. Table operations, counter snapshots and steering accesses use the handshake.
+
+Both resets are active low and asserted asynchronously. Each goes through an ``hrw_reset_sync`` in its clock:
+two flops with an asynchronous clear, then two plain flops. All synchronous resets in the design are taken from
+the last plain flop. The plain stages are there because an output that asserts asynchronously can reach the
+synchronous-reset flops of a running domain inside their setup window, so that some of them reset a cycle later
+than others. With the plain stages the synchronized reset changes only on a clock edge, both when it asserts and
+when it releases. The synchronized core reset reaches the ``rst_n`` of each partition through one pipeline flop at the
+top. What each reset does alone, and how long it must be held, is in `Resets`_.
+
+Control flops use a synchronous reset, because ASAP7's scan flops have no asynchronous reset. Wide datapath
+registers have no reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 14 58
+
+   * - Mode
+     - ``test_mode``
+     - ``scan_en``
+     - Clocks
+   * - func
+     - 0
+     - 0
+     - ``core_clk`` 1.0 ns, ``hclk`` 2.5 ns
+   * - shift
+     - 1
+     - 1
+     - both 10 ns
+   * - capture
+     - 1
+     - 0
+     - both 10 ns
+
+Every flop except the asynchronous stages of the reset synchronizers is a scan flop. Chains do not mix the two
+clock domains, so no lock-up latches are needed. There are four chains in each partition and three of the top's
+own, 23 in all. Clock gates are ASAP7 ``ICGx1`` cells behind ``hrw_clock_gate``, with ``test_mode`` on their
+scan enable. ``test_mode`` also bypasses the reset synchronizers, so the scan controller drives the resets
+directly.
+
+
+Lane partition
+==============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Unit
+     - Function
+   * - ``hrw_lane_ingress``
+     - Receive buffers for both streams, two message slots of 64 words and 128 descriptors, the byte RAMs'
+       write buffers, the descriptor queue and the descriptor RAM writes.
+   * - ``hrw_lane_fetch``
+     - One lookup per cycle, a 12-entry result buffer, and the fields handed to the edit in order.
+   * - ``hrw_lane_edit``
+     - Steps through a message word by word and applies the rules.
+   * - ``hrw_lane_prefix``
+     - Prefix sum of the keep mask of the step and insert lengths, giving each byte its place within the step.
+   * - ``hrw_lane_xbar``
+     - 32-by-32 byte compaction, then rotation by the running output offset into a two-word window.
+   * - ``hrw_lane_egress``
+     - Emits the lower word of the window with TKEEP, TLAST and TUSER through a skid buffer.
+
+Every valid/ready boundary that is flopped on both sides, inside a partition or across one, has a receive buffer
+of at least four entries. The receiver's ready is a flop that is high while the buffer will have at least three
+free entries after the current edge. The sender captures ready in a flop and launches valid only while
+that copy is high, and each cycle with valid high is a transfer that the receiver must take. Ready thus takes
+three edges to act, and up to two items can arrive after it falls, which the two spare entries absorb. The lane's
+in_hdr and in_desc buffers and the request buffers of the rule partition work this way, and so do their senders.
+
+Staging
+-------
+
+A lane holds two messages at a time, one per slot, and the slots are used in strict alternation from slot 0
+after reset. A slot has room for 64 words and 128 descriptors. A message takes a slot only when its words and its
+descriptors can both go there, because the two streams are paired by order. Its first word and first descriptor
+are taken in the same cycle when both paths are free, so a message start costs no idle cycle.
+
+Words are interleaved over the two byte RAMs by word parity, and the alternation continues across messages. Word
+i of a message with start parity p goes to byte RAM ``p XOR i[0]``, row ``32s + i[5:1]`` for slot s. The start
+parity is the RAM that did not take the previous message's last stored word, and the first message after reset
+starts on RAM 0. For example, a three-word message written to RAMs 0, 1 and 0 is followed by a message that starts
+on RAM 1. A 64-word message puts 32 words in each RAM whatever its start parity, so any message fits its
+32 rows. Restarting at RAM 0 for each message would instead put all one-word messages in RAM 0, where the edit's
+reads and the ingress writes would meet on each of them.
+
+Every accepted word goes first into the one-word write buffer of its RAM, and is readable by the edit from the
+next cycle, two cycles after it was valid at the lane port. A buffer writes its RAM in any cycle in which the
+edit does not read that RAM, because edit reads always win. The ingress takes one word per cycle while the target
+RAM's buffer is empty or writing. Read data appears exactly two cycles after the read request, from the RAM or,
+for a word still in its write buffer, from the buffer.
+
+The ingress hands each descriptor to the fetch in one of two ways. It goes straight into the four-entry
+descriptor queue of the fetch when nothing is waiting in the descriptor RAM and the queue has room. It is written to the
+descriptor RAM (row ``128s + j`` for descriptor j of slot s) when the queue is full, or when older descriptors are
+still waiting in the RAM and the fetch is not reading it in that cycle. Otherwise it waits in the in_desc buffer.
+Once one descriptor has gone to the RAM, the later ones follow it there until the RAM has been read empty, so the
+order is kept. A descriptor that goes through the RAM is read back once.
+
+The fetch reads the RAM whenever descriptors are waiting there and its queue has room for the data, and such a
+read always takes the single RAM port. Descriptor RAM reads therefore have priority over writes, and new
+descriptors wait in the in_desc buffer while a backlog is read back. In the one cycle in which the last read lands
+in the queue the next descriptor also waits rather than going to the RAM. Without that wait, all later
+descriptors would go through the RAM at half a field per cycle for good.
+
+The ingress also checks the size limits. Words after the 64th are dropped up to TLAST, and descriptors after the
+128th up to the next last-marked one. The descriptor marks passed on are rewritten from the descriptor's place in
+the message, so the 128th is passed as the last. Event 6 pulses once when the edit releases a slot whose message
+hit either limit.
+
+Fetch
+-----
+
+The fetch issues one descriptor per cycle while an entry of its 12-entry result buffer is free. The tag of a
+lookup is the entry's index (0 to 11), given out in order, so the responses of the rule partition may come back in any
+order. Fields leave the buffer for the edit in issue order, with their offset, length, hit bit, rule and string,
+and an entry is free again when its field moves on. The fetch moves on to the next message as soon as the current
+message's last descriptor has been issued. A null descriptor takes an entry but sends no lookup, and is complete
+at once as a miss without a count. Events 1 and 2 pulse one edge after a response arrives. At ``RULE_LOOKUPS`` 2
+the lane still issues one lookup per cycle, on its second port when the first is not ready, and takes up to two
+responses per cycle.
+
+.. list-table:: Uncontended path of one field
+   :header-rows: 1
+   :widths: 12 88
+
+   * - Edge
+     - Register
+   * - a
+     - descriptor valid at ``in_desc`` in cycle a
+   * - a+1
+     - in_desc buffer
+   * - a+2
+     - fetch descriptor queue, on the direct path
+   * - a+3
+     - request port register (lookup edge 0) and result buffer entry
+   * - a+9
+     - response port register (lookup edge 6)
+   * - a+10
+     - field register to the edit
+
+Twelve entries cover this round trip. From issue to the field register takes seven cycles, so about eight entries
+are in use at one lookup per cycle, and the spare entries absorb a few cycles of bank contention. A descriptor read
+from the RAM enters the queue two edges after its read.
+
+Edit engine
+-----------
+
+The edit works on one message at a time and keeps a running output offset. Each field has its rule from the fetch.
+A miss, an invalid rule, and actions 0 and 5 to 7 keep the field. Any other action turns the field into one
+edit, which deletes bytes ``[start, end)`` and then inserts ``L`` bytes at ``end``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 24 24 36
+
+   * - Action
+     - start
+     - end
+     - Inserted bytes
+   * - 1 delete
+     - offset
+     - offset + length
+     - none
+   * - 2 replace
+     - offset + name length
+     - offset + length - 2
+     - string bytes ``[0, value length)``
+   * - 3 insert before
+     - offset
+     - offset
+     - the inserted line
+   * - 4 insert after
+     - offset + length
+     - offset + length
+     - the inserted line
+
+So a replace keeps the first ``name length`` bytes of the field (the name, colon and space, as the rule counts
+them) and its last two bytes (CRLF), and replaces the bytes between. An inserted line is ``NAME: VALUE`` followed
+by CRLF. NAME is string bytes ``[0, name length)`` and VALUE is string bytes ``[name length, name length + value
+length)``. The colon and space (0x3A 0x20) and the CRLF (0x0D 0x0A) are added by the edit and are not stored in
+the string. Note that the name length of a replace rule counts the colon and space of the existing line, while
+the name length of an insert rule counts the name alone. When several edits fall on one byte position, for
+example an insert after one field and an insert before or delete of the next, they apply in field order.
+
+For example, with the string word ``X-Forwarded-Protohttps-tls13`` (name length 17, value length 11) an insert
+after the ``Accept: */*`` line gives::
+
+    Accept: */*\r\n
+    X-Forwarded-Proto: https-tls13\r\n
+
+That is the longest inserted line: name and value together hold at most 28 bytes, and the line is then 32
+bytes. A replacement value holds at most 32 bytes. With name length 8 and the string ``text/html`` (value length
+9), a replace turns ``Accept: */*\r\n`` into ``Accept: text/html\r\n``. A replace may leave an empty value, and
+one whose name length plus 2 equals the field length with value length 0 changes nothing but still counts as a
+replacement. An insert may have an empty name or value.
+
+Before a field gets its rule it is checked against its message, as described in `Errors`_. Rules that cannot be
+applied leave the field as it is and count as a descriptor error: a replace whose name length plus 2 is more than
+the field length, a replace with a value length over 32, and an insert whose name length plus value length is over
+28. Other fields of the message are edited as usual. Events 3, 4, 5 and 7 pulse in the cycle after the field is
+checked, not when its bytes leave.
+
+Step rules
+^^^^^^^^^^
+
+The planner of the edit walks the message word by word and issues at most one step per cycle. A step covers part or
+all of one input word and carries at most 32 bytes, in output order: the word's kept bytes and the inserted bytes
+that belong among them.
+
+An edit belongs to the word of its first deleted byte and to the word that holds its insertion point. The
+insertion point within that word is the split, 1 to 32. An insertion at the word boundary ``32k`` (k > 0) belongs
+to the end of word k-1 (split 32), and only position 0 gives split 0. A deletion that ends at a word boundary
+likewise ends in the word before it. For the current word, starting from its first byte:
+
+1. When no edit touches the word, one step covers the rest of it (up to the end of the message on its last word), and
+   the planner moves to the next word.
+2. When an edit deletes through the word into a later one, one step covers the rest of the word without the
+   deleted bytes, and the planner moves straight to the edit's last word. If the deletion covers all that is left
+   of the word, the step is left out and the move (a jump) takes one cycle. The whole words inside a deletion are
+   never read.
+3. When an edit ends in the word, one segment covers the word up to the cut of the next edit that starts in the
+   same word (its first deleted byte, or its insertion point when it deletes nothing), or up to the end of the word. The
+   segment drops the edit's deleted bytes and carries its insertion at the split. The planner then goes on from
+   the cut, or moves to the next word.
+
+A segment with an insertion is issued as two steps over the same 32 byte lanes. The lower step holds the word's
+bytes below the split followed by the first ``32 - split`` inserted bytes, and the upper step holds the rest of the
+inserted bytes followed by the word's bytes from the split to the cut. The lower step is left out when nothing of
+the word is left below the split, and the upper step when the insertion fits below the end of the word and no word
+bytes lie above the split. A segment without an insertion is one step.
+
+.. list-table:: Planner cycles
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Event
+     - Cycles
+   * - step
+     - 1
+   * - segment that takes an edit and is issued as one step
+     - 1 more, while the edit queue shifts
+   * - jump over a deleted run
+     - 1
+   * - end of message (window flush and slot release)
+     - 1
+   * - waiting for a stored word, for the fields that reach into a word, or for egress room
+     - as long as it lasts
+
+A segment that takes an edit thus always costs two cycles, and any other segment one. A word with any number of
+kept fields costs one cycle, because only edits cost steps. For a message of ``W`` words with ``E`` edits, each
+ending in a word of its own and none deleting past a word, the planner takes ``W + E + 1`` cycles. Deleted whole
+words are skipped and cost nothing. In general a message takes at most ``W + 2E + J + 1`` cycles, where the number
+of jumps ``J`` is at most ``E``.
+
+Pipeline
+^^^^^^^^
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 20 72
+
+   * - Edge
+     - Register
+     - Holds
+   * - F1
+     - field register
+     - the accepted field: end, kind, rule limits, split, insertion length, formatted inserted text
+   * - Q
+     - edit queue (4 entries)
+     - edit positions (first word, last word, split, cut, lengths), text rotated to the split
+   * - e0
+     - step register
+     - the range of the step, deletion, split, insertion end and half, and the word read request
+   * - e1
+     - prefix, middle
+     - lane masks (word or inserted byte, kept) and two levels of prefix sums
+   * - e2
+     - prefix, out
+     - drop count of each lane and the byte count of the step. The read word arrives in this cycle.
+   * - e3
+     - crossbar select
+     - five stages of compaction selects, the kept-lane mask and the word
+   * - e4
+     - packed step
+     - 32 packed bytes (zero past the count), the count, last, error and TUSER fields
+   * - e5
+     - window and egress
+     - the running offset (two copies), the lower word of the window, and the emitted word in the output register or
+       its FIFO
+
+The prefix sum does not depend on the running offset and is pipelined freely. The offset loop runs from e4 to e5:
+``next offset = offset + step count``, a 6-bit add of a count registered at e4, and the same register steers a
+five-level byte rotation into the two-word window. No other logic is in the loop, so it closes in one cycle. A
+message's first output word starts at offset 0, so no step mixes two messages.
+
+From a word's read request to ``out_tvalid`` takes five cycles when the step fills a window word. A word that the
+staging counts as stored at edge t can be requested at edge t+2 at the earliest and leaves at t+7, provided the
+fields that reach into it have been accepted. A field is accepted only once the words up to its end are stored or
+the message is complete.
+
+Egress
+------
+
+The egress emits the lower word of the two-word window when it holds 32 bytes or the message has ended. Every
+output word of a message is full except the last, whose TKEEP is contiguous from bit 0 and whose bytes outside
+TKEEP are 0. A message whose edited length is 0 bytes still emits one word with TKEEP 0 and TLAST 1. TUSER
+carries the first-word bit on the first output word of the message, the error bit on its last, and the ingress port,
+class and hash of the message on all of them.
+
+The ``out_*`` outputs are flops. The output register is backed by a seven-entry FIFO, and the planner holds eight
+credits, one for each word of room. A message's last step takes two credits, for the word that its tail may spill
+into, and the idle cycle after it gives the window time to send that tail. ``out_tready`` drives only the output
+register load, the FIFO read side, the credits and the message-out event, so the ready from the top acts in one
+edge.
+Event 0 pulses in the cycle after the last word of a message is accepted.
+
+Throughput
+----------
+
+At 1 GHz a lane can take one 256-bit word per cycle, which is 256 Gb/s. The line rate of 200 Gb/s is 0.781 words
+per ns, so the edit has 1/0.781 = 1.28 cycles for each input word. The 28% over one cycle per word pays for the
+edits, for the idle cycle at the end of each message, and for partial last words, which carry fewer than 32 bytes but
+still take a whole step.
+
+We size against the following workload, which the workload run of the testbench follows:
+
+* headers of 100 to 1,500 bytes, long and short ones mixed, sent back to back,
+* 8 to 20 fields of 20 to 80 bytes, including runs of 30-byte fields,
+* one or two edits per message, mostly inserted lines and replacement values of up to 32 bytes.
+
+A message of ``B`` bytes has ``W = ceil(B/32)`` words. An edit of a field of 20 to 80 bytes ends in a word of its
+own, so the step rules give ``W + E + 1`` cycles, and the lane keeps line rate when this is no more than
+``1.28 × B/32``. Since ``W`` is about ``B/32``, that holds for messages of at least ``(E + 1) / 0.28`` words: 3.6
+words with no edit, 7.1 words (about 230 bytes) with one, and 10.7 words (about 340 bytes) with two.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 10 10 14 18 18
+
+   * - Message
+     - W
+     - E
+     - Cycles
+     - Words per cycle
+     - Gb/s at 1 GHz
+   * - 900 bytes, the mean of 300 to 1,500
+     - 28.6
+     - 1.5
+     - 31.1
+     - 0.92
+     - 231
+   * - 1,500 bytes
+     - 47
+     - 2
+     - 50
+     - 0.94
+     - 240
+   * - 300 bytes, one edit
+     - 10
+     - 1
+     - 12
+     - 0.83
+     - 200
+   * - 300 bytes, two edits
+     - 10
+     - 2
+     - 13
+     - 0.77
+     - 185
+
+Short fields do not slow the edit, because kept fields cost no steps. They do raise the descriptor rate, which is
+covered below.
+
+Short messages are held back by the slots rather than by the steps. A slot is refilled only after the edit
+releases it, and the last field of a message reaches the edit about ten cycles after its descriptor arrives, so a
+lane with two slots starts a short message about every eight to nine cycles, whatever its length. A simulation of
+the whole lane, with rule responses after the uncontended six cycles and neither side stalled, gave these input
+rates:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Messages
+     - Words per cycle, all misses
+     - Words per cycle, two in three hit
+   * - 47 words, 20 fields
+     - 0.952
+     - 0.954
+   * - 30 words, 15 fields
+     - 0.926
+     - 0.919
+   * - 20 words, 10 fields
+     - 0.894
+     - 0.890
+   * - 10 words, 8 fields
+     - 0.808
+     - 0.780
+   * - 4 words, 3 fields
+     - 0.478
+     - 0.470
+
+A stream made only of short headers therefore does not reach line rate. Back-to-back headers of one to four words
+take about 8.5 to 9 cycles each, and the short-message run checks that each lane takes at least one such message in
+10 cycles. On the mixed workload the long messages carry the rate. A 100-byte and a 1,500-byte message with two
+edits each take about 9 + 50 = 59 cycles for 1,600 bytes, or 217 Gb/s. A simulation of the edit alone on 300 to
+1,500-byte headers with one or two inserts or replacements gave 0.92 input words per cycle, or 232 Gb/s.
+
+The worst cases for the edit are dense edits. With an edit ending in every word (fields of about 32 bytes, each one
+deleted, replaced or inserted) a word takes two cycles, 0.5 words per cycle or 128 Gb/s. All-insert messages with
+fields of ``F`` bytes (``F`` of 32 or more) take ``1 + 32/F`` cycles per input word, 1.8 for 40-byte fields. With
+fields under 32 bytes a word can hold two insertion points and costs four cycles. Long deletions are cheap, since
+the whole words inside them are not visited.
+
+Descriptors
+^^^^^^^^^^^
+
+At line rate a lane takes 0.78 words per cycle. With fields of 40 bytes that is 0.63 descriptors per cycle, and
+with 30-byte fields 0.83. While the fetch keeps up, all descriptors take the direct path and the descriptor RAM
+is not the limit.
+
+The fetch falls behind when it cannot issue: its result buffer is full because egress is stalled, or the rule
+partition is busy or clearing. Descriptors that keep arriving then go to the descriptor RAM. A descriptor that goes
+through the RAM costs two RAM cycles, a write and a read. If the port alternated between those writes and the
+fetch's reads, the fetch would get half a field per cycle, which is only 0.5 × 40 × 8 = 160 Gb/s for 40-byte
+fields. The backlog would then not shrink, and one egress stall would leave the lane at that rate for good.
+Because the reads of the fetch have priority whenever it can issue, the RAM delivers one field per cycle while new
+descriptors wait. The backlog is bounded by the two slots at 256 descriptors and clears in about as many cycles as
+it holds, after which descriptors take the direct path again. In simulation a backlog of 103 descriptors, built
+while the edit took no fields for 300 cycles, was read back in 106 cycles.
+
+
+Rule partition
+==============
+
+A rule's key is {flow class[3:0], field ID[5:0]}, 1,024 keys for 1,024 rule rows, so every key has a row of its
+own and any rule set loads. The bank is ``field ID[1:0] XOR flow class[1:0]``, which spreads one popular field
+over all four banks, and the row within the bank is {flow class, field ID[5:2]}. The rule word holds the key as a
+tag, and a lookup hits only when the valid bit is set and the tag equals the key.
+
+A rule's string is always in the string RAM of the rule's own bank, so a bank pair works in lockstep and needs one
+grant. Rules may share a string word, and each bank has 64 string rows. The string rows of a bank are handed out
+in order by table operation 0 and freed only by a clear. Table operations are listed in the Serifos-HRW
+interface document, section Table operations.
+
+Each lane's requests enter a four-entry receive buffer. The buffer head moves to one of four queues, one per bank
+with two entries each, whenever its bank's queue has room, and is served straight from the buffer when that queue
+is empty and its bank is granted. A lookup that waits for a busy bank therefore holds back a later one to a free
+bank only when its bank queue is already full.
+
+The banks are allocated once per cycle:
+
+1. The table port takes its bank first, one bank for one cycle per operation, or all banks in each cycle of a
+   clear.
+2. The lane ports are then visited in a rotating order. Each takes the first bank, in a rotating bank order, that
+   it offers and that is still free. A port offers a bank when its queue for that bank is not empty, or when that
+   queue is empty and the buffer head is for that bank.
+3. A port gets at most one grant per cycle, so a lane gets at most ``RULE_LOOKUPS`` and a bank answers at most one
+   port. Two responses cannot reach one port in one cycle.
+
+The port order advances every cycle and the bank order each time the port order wraps. With all four lanes on one
+bank, each lane is served at least once in four cycles, plus any table slots. The order of one port's lookups to
+one bank is kept, and lookups to different banks return by tag in any order.
+
+A lookup is uncontended when it reaches the buffer head as it arrives, its bank queue is empty, neither another
+port nor the table takes its bank, and its port takes no other bank in that cycle. An uncontended lookup takes
+exactly six cycles from the lane's request register to its response register:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 16 76
+
+   * - Edge
+     - Level
+     - Register or RAM capture
+   * - 0
+     - lane
+     - request port register
+   * - 1
+     - rule partition
+     - request buffer (four entries)
+   * - 2
+     - rule partition
+     - bank grant, rule RAM address
+   * - 3
+     - rule partition
+     - rule word register
+   * - 4
+     - rule partition
+     - string RAM read addressed by the rule word's string row, tag compare result, rule word (zero on a miss)
+   * - 5
+     - rule partition
+     - response register beside the lane port group, after the 4:1 bank select
+   * - 6
+     - lane
+     - response port register
+
+The RAM inputs are driven from the edge 2 registers (rule RAM) and from the rule RAM's output (string RAM), not
+from the allocator. On a miss ``rs_hit`` and ``rs_rule`` are 0. ``rs_string`` carries the string word only for a
+hit whose action is 2, 3 or 4, and is 0 otherwise, because the string RAM is read only in that case. A string row
+that was not written is therefore not read, which matters because RAM contents are random at power-up.
+
+Table operations
+----------------
+
+The table port takes one operation at a time. An operation accepted at edge T runs as follows:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 90
+
+   * - Edge
+     - Step
+   * - T
+     - operands registered, ``tbl_ready`` falls
+   * - T+1
+     - status decided from the string row count of the key's bank, slot requested, count raised for operation 0
+   * - T+2
+     - bank slot granted, ahead of the lanes
+   * - T+3
+     - rule RAM write (operations 0, 1 and 2) or read (operation 3)
+   * - T+4
+     - string RAM write (operations 0 and 1) or read (operation 4)
+   * - T+5
+     - ``tbl_done``, ``tbl_status`` and ``tbl_rdata``, ``tbl_ready`` rises
+
+Operations 0 to 4 take five cycles to ``tbl_done``, also when the status is not OK, in which case nothing is written
+or read and ``tbl_rdata`` is 0. The rule is written at the edge where a lookup granted in the same slot reads the
+rule, and the string two edges later, where that lookup reads the string. A lookup therefore sees the old rule
+with the old string or the new rule with the new string, never a mix. The key field of the rule is stored as given, so
+a rule written under a key other than its tag does not hit. Operations 6 and 7 do nothing at the partition, and the
+register block refuses them before they get there.
+
+After ``rst_n`` is released, and after operation 5, the table port takes all banks for 256 consecutive slots and
+writes a zero rule word into one row of each bank in each slot, rows 0 to 255 in order, so all 1,024 rules become
+invalid. The string row counts of all banks are set to 0, and the string RAMs are not written. After reset,
+``tbl_busy`` is high and all ``rq_ready`` outputs and ``tbl_ready`` are low until the 256th edge after ``rst_n``
+is first sampled high. For operation 5, ``tbl_busy`` is high from T+1 to T+257, and ``tbl_done`` comes at T+257. Lookups
+already buffered when a clear begins wait and are served after it, so they miss.
+
+Two lookups per lane
+--------------------
+
+At ``RULE_LOOKUPS`` 2 there are eight bank pairs and two request and response sets per lane. The bank is
+``field ID[2:0] XOR flow class[2:0]``, the row stays {flow class, field ID[5:2]} (so each bank uses 128 of its 256
+rule rows), and each bank has 64 string rows. Each port set has a separate buffer, ready and bank queues and takes at
+most one grant per cycle. A response returns on the set its request was issued on, and the lane's two sets share
+its tags. The lane still issues at most one lookup per cycle at this value.
+
+The first synthesis estimate of the rule partition is 12,410 cells (3,306 flops) at the build value, against the
+20,000 planned, and 32,584 cells at 2.
+
+
+Top
+===
+
+Steering
+--------
+
+Two ``hrw_steer`` units, one per side, connect ingress ports 0 and 1 to lanes 0 and 1 (west) and ports 2 and 3 to
+lanes 2 and 3 (east). Each ingress port has a 64-entry table indexed by flow hash[5:0]. An entry of 0 picks the
+port's own lane and 1 the other lane of its side. Steering stays within a side because ASAP7's M7 is vertical and
+the partitions use up to M6, so the top has no horizontal layer above the rule partition to carry 256-bit streams
+from one side to the other.
+
+A port starts a message when the heads of both its streams are first-marked items with equal message numbers and
+no steering update of the port is pending. The table entry of the first word's hash picks the lane, and both
+streams of the message follow that one grant: words up to TLAST and descriptors up to the last-marked one. The
+lane is free again when both have passed. When both ports of a side wait for the same free lane, the port that was
+not granted last goes first, so the lane takes whole messages in turn. Order is kept within a port. Egress port n
+always carries lane n.
+
+A steering write is stored at once as pending, and the AHB write ends OKAY as soon as the core has taken it. From
+its next message boundary the port starts no message until every message that it has sent has left the block, and
+then the new table applies. To know when that is, each steering unit keeps, for each of its ports and each lane of
+its side, a 6-bit count of messages granted and not yet out. A count goes up at the grant and down in the cycle
+after egress port n hands a last word to the outside, against the ingress port named in that word's TUSER. While
+a port's update is pending, another steering write to that port ends with ERROR and changes nothing. A flow is
+never reordered, and a stalled egress port never holds the AHB bus.
+
+Registers, handshakes and counters
+----------------------------------
+
+The AHB-Lite slave and its registers are in ``hclk``. Table operations go to the table port of the rule partition
+through one ``hrw_cdc_word`` (``u_cdc_table``), and steering accesses and counter reads through another
+(``u_cdc_access``). The request word is held stable while a request is outstanding, and a write to the staging
+registers in that time ends with ERROR. A flag that says the core is in reset or clearing its tables
+(``core_busy``, 1 in reset and while ``tbl_busy`` is high) is synchronized into ``hclk``. While it is set, accesses
+that need the core end at once with ERROR and start no handshake.
+
+Each lane has eight 32-bit event counters in ``core_clk``, fed by the registered event pulses of the lane. A counter
+read snapshots one counter through the handshake. The events are listed in the Serifos-HRW interface document,
+section Counters.
+
+.. list-table:: Crossings between the clocks
+   :header-rows: 1
+   :widths: 34 16 16 34
+
+   * - Signal
+     - From
+     - To
+     - Synchronizer
+   * - request toggle of each handshake
+     - ``hclk``
+     - ``core_clk``
+     - ``hrw_sync2`` (``u_request_sync``)
+   * - acknowledge toggle of each handshake
+     - ``core_clk``
+     - ``hclk``
+     - ``hrw_sync2`` (``u_ack_sync``)
+   * - core reset into the ``hclk`` half
+     - ``core_clk``
+     - ``hclk``
+     - ``hrw_sync2`` (``u_dst_up``)
+   * - ``hclk`` reset into the core half
+     - ``hclk``
+     - ``core_clk``
+     - ``hrw_sync2`` (``u_src_up``)
+   * - request words (table 339 bits, access 39 bits)
+     - ``hclk``
+     - ``core_clk``
+     - none, held from before the toggle until the answer
+   * - response words (table 258 bits, access 33 bits)
+     - ``core_clk``
+     - ``hclk``
+     - none, held from the toggle until the next request
+   * - ``core_busy``
+     - ``core_clk``
+     - ``hclk``
+     - ``hrw_sync2``, reset value 1
+   * - steering pending, 4 bits
+     - ``core_clk``
+     - ``hclk``
+     - ``hrw_sync2``, for STATUS only
+
+Each word is held at least one ``hclk`` cycle before its toggle flips, so a maximum delay of 1.0 ns on the word
+paths, as on the synchronizer inputs, is enough.
+
+Ingress and egress flops
+------------------------
+
+Each ingress port has a two-entry skid at the die edge, whose ready leaves a flop. The steering unit grants and
+moves an item in the same cycle into the lane input register, and the receive buffer of the lane takes it from there. A
+word taken from the die at one edge is in the lane buffer two edges later, and message starts cost no idle cycle.
+
+Each egress port has a two-entry skid after its lane, whose first entry drives ``egr{n}_*``. This boundary is
+flopped on both sides but needs only two entries, because the lane loads its output register from ``out_tready``
+directly, so the ready from the top acts in one edge rather than three.
+
+The flop stages that the port rules ask for make the top larger than planned. The first synthesis estimate of its
+own logic is about 30,900 cells (9,600 flops, 4,480 um²), most of it in the ingress and egress skids, against the
+10,000 planned.
+
+
+Message alignment
+=================
+
+Every message is marked on both ingress streams: the first-word bit in the header TUSER and the first bit in its
+first descriptor. Both streams also carry a 2-bit message number, the count of messages of the port modulo 4.
+
+A message without fields carries one null descriptor (first 1, last 1, length 0). Without it such a message would
+have no descriptors, and pairing by order would give its words the next message's descriptors. The null
+descriptor keeps one descriptor group per message. It is not looked up and edits nothing.
+
+Between messages, the steering unit and the lane ingress each drop any head item that is not first-marked.
+When both heads are first-marked, the gap is the descriptor head's message number minus the word head's, modulo 4:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 90
+
+   * - Gap
+     - Action
+   * - 0
+     - The message starts.
+   * - 1
+     - The words are behind. The word head is dropped and the word stream looks for its next first mark.
+   * - 3
+     - The descriptors are behind and are dropped in the same way.
+   * - 2
+     - Cannot happen when the parser keeps to its rule below. One stream is dropped (the lane drops the one that
+       was not cut in mid-message, the steering unit the descriptors), and alignment goes on from there.
+
+This runs at each message boundary, and with well-formed input it drops nothing. Its purpose is the
+restart after a core reset. The parser must start a message on one stream only after the other stream has started
+the previous message. The heads are then at most one message apart after a reset, and alignment ends after at most
+one drop.
+
+A reset can fall between the two streams of one message, for example after the descriptors of message 6 have all
+been taken but before its first word. Dropping to the next mark then leaves the descriptor stream at message 7
+(number 3) and the header stream at message 6 (number 2). The gap is 1, the header stream drops message 6, and
+both streams restart at message 7. A message cut by a reset is lost, and so is any message whose first word or
+first descriptor was taken before the reset. The first message out after a reset is the first one whose first word
+and first descriptor both arrive after it, and egress starts with its first-word mark.
+
+
+Errors
+======
+
+No input makes a lane hang. Each error is marked with the error bit of egress TUSER on the last word of the message and
+counted under its event. Fields that are not ignored are checked in order: a field is outside when its offset
+plus length is over the byte count of the message, and it overlaps when its offset is below the end of the previous
+checked field (0 for the first).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 52 10 10
+
+   * - Case
+     - What is emitted
+     - Error bit
+     - Event
+   * - Header over 64 words
+     - Words after the 64th are dropped up to TLAST. The 64th word is taken as the last, and the 2,048 bytes are
+       edited as a whole message.
+     - 1
+     - 6
+   * - Over 128 descriptors
+     - Descriptors after the 128th are dropped up to the last-marked one. The first 128 are applied.
+     - 1
+     - 6
+   * - Descriptor outside its message (offset + length over the byte count of the message, after any cut at 64 words)
+     - That descriptor and all later ones of the message are ignored. Fields before it are edited, and the rest
+       of the message passes unedited.
+     - 1
+     - 7
+   * - Descriptor overlapping the previous one (offset below the previous field's end)
+     - As for a descriptor outside its message.
+     - 1
+     - 7
+   * - Replace with name length + 2 over the field length, or value length over 32
+     - The field is kept. Other fields are edited.
+     - 1
+     - 7
+   * - Insert with name length + value length over 28
+     - Nothing is inserted. Other fields are edited.
+     - 1
+     - 7
+
+Event 6 counts a message once even when it has both size errors. Event 7 counts each descriptor error: the
+first descriptor outside or overlapping (the ignored ones after it are not counted) and each rule that cannot be
+applied, so a message can count more than once. Null descriptors are not checked. The fields after a descriptor
+error are still taken from the fetch up to the last-marked one, so the fetch does not stall on a faulty message.
+
+
+Resets
+======
+
+What each reset does
+--------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 43 43
+
+   * - Reset
+     - Its own domain
+     - The other domain
+   * - ``core_rst_n``
+     - Lanes, rule partition and the core side of the top are cleared. Messages in flight are lost. After release the
+       rule partition clears its tables in 256 cycles. Steering tables go back to own lane, pending updates are
+       dropped, and counters are cleared.
+     - The ``hclk`` half of each handshake is cleared through its synchronizer, so a table operation, steering
+       access or counter read in flight ends with ERROR. The core-busy flag makes later ones end with ERROR until
+       the clear is done. Staging registers, TBL_STATUS and TBL_RD keep their values.
+   * - ``hresetn``
+     - The AHB slave, the staging registers and the ``hclk`` halves of the handshakes are cleared.
+     - The core half of each handshake is cleared through its synchronizer, two or three ``core_clk`` edges
+       later. A table operation that the rule partition has not yet accepted is abandoned, and one that it has
+       accepted completes there. A steering write or counter read that the core has seen has taken effect.
+       Traffic, tables, steering, pending updates and counters are untouched.
+
+Minimum lengths
+---------------
+
+The asynchronous stages of a reset synchronizer catch any pulse at once. The two plain stages and, for the core,
+the pipeline flop to the partitions then delay both edges. The partitions and the core flops of the top enter reset
+three ``core_clk`` edges after ``core_rst_n`` falls and leave it five edges after it rises. The AHB slave enters
+reset two ``hclk`` edges after ``hresetn`` falls and leaves it four edges after it rises.
+
+The other domain sees a reset through an ``hrw_sync2`` on the synchronized reset, so a reset must be held for long
+enough that:
+
+* the other domain's two flops sample the synchronized reset while it is low, which needs at least one period of
+  the sampling clock plus setup (2.5 ns for ``hclk``, 1 ns for ``core_clk``), and
+* after a core reset, the ``hclk`` half of each handshake is cleared before the core half restarts. Clearing it
+  takes about 2 ``core_clk`` and 3 ``hclk`` cycles, just under 10 ns, while the core half restarts five
+  ``core_clk`` cycles after ``core_rst_n`` rises.
+
+Both chains are under 10 ns from the reset's assertion, so a reset held for 10 ns covers them, and we ask for twice
+that. Both ``core_rst_n`` and ``hresetn`` must be held low
+for at least 20 ns, which is 20 ``core_clk`` cycles or 8 ``hclk`` cycles. The two plain stages of each
+synchronizer are counted in these figures. The testbench drives each reset at that length.
+
+
+Floorplan
+=========
+
+The die is a rectangle. The rule partition is in the middle, lanes 0 and 1 are stacked on the west side, and lanes
+2 and 3 on the east side, mirrored about the vertical axis. Lane 0 is placed ``R0`` and lane 1 ``MX``, so that the
+two lanes' ingress pin groups face each other across their channel. Lane 2 is ``MY`` and lane 3 ``R180``.
+Channels between partitions are 8 um, within the 10 um limit.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - Region
+     - Contents
+   * - west and east strips, 22 um
+     - The ingress and egress flops of the top, the steering unit and the crossover between the side's two lanes.
+   * - north strip, 15 um
+     - The AHB block, the counters, the table handshake and the clock entry.
+   * - centre column
+     - The rule partition.
+
+About 700 nets cross between the two lanes of a side (a 256-bit word stream with its TKEEP and TUSER, and the
+descriptors, in each direction). The top cannot bring a wire down over a lane, because all layers up to M6
+belong to the lane and M7 runs vertically, so all of them pass the lane-pair boundary inside the side strip. The
+vertical layers M3, M5 and M7 give about 26 usable tracks per micron there, so a 22 um strip has about 1,060
+tracks, enough for the 700 nets and the flops' wiring. A 12 um strip would have had 580.
+
+AHB-Lite pins are on the north edge. Each lane's ingress and egress pins are on its outer edge, which lies on the
+die's west or east edge, with ingress at the south end of the lane module (next to the lane-pair boundary once
+lane 1 is flipped) and egress at the north end. The rule ports of the lane are on its inner edge, facing the rule
+partition's port group for that lane.
+
+Macros
+------
+
+All fakeram pins are on the macro's left edge in M4. A RAM's pin edge faces the logic it talks to, with at least
+15 um of standard cells in front of it. In a west lane the two byte RAMs sit in the inner corners with their pins
+facing west, the rule port group is on the inner edge between them, and the descriptor RAM is on the south edge
+near the ingress pins. In the rule partition a centre column holds, from north to south, rule RAMs 0 and 1 side by
+side and back to back, the four string RAMs with their pins facing west and east in turn, and rule RAMs 2 and 3.
+Each bank pair is adjacent. The response crossbar and output registers for the two lanes of a side are in that
+side's strip of the partition, about 24 um wide.
+
+The column is 42 + 4 × 46.8 + 42 = 271.2 um of macros without gaps. With the core ring, halos and rows at both
+ends, the rule partition must be at least 285 um tall, and we take 290 um. Two lanes and one channel stack to the
+same height, so a lane is (290 - 8) / 2 = 141 um tall. The die is 15 + 290 = 305 um tall.
+
+Outlines
+--------
+
+Utilization is measured on each partition alone as the area of cells, taps and macros over the core area, and must
+equal 48% for the lane and 55% for the rule partition within one point. The outline comes from the synthesized
+cell area:
+
+``core area = (1.25 × synthesized cell area + tap area + macro area) / utilization``
+
+The 25% covers what placement adds: the clock tree, hold buffers on RAM inputs and repair. The height is fixed as
+above, and the width is the core area over the height. The first estimate, before synthesis, counts 0.36 um² per
+scan flop and 0.12 um² per gate:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 26 26
+
+   * - Item
+     - Lane
+     - Rule partition
+     - Basis
+   * - synthesized cells
+     - 8,300 flops + 12,700 gates = 4,510 um²
+     - 3,000 flops + 17,000 gates = 3,120 um²
+     - planned counts
+   * - placed cells (× 1.25)
+     - 5,640 um²
+     - 3,900 um²
+     -
+   * - macros
+     - 2 × 33.25 × 46.8 + 8.36 × 42 = 3,463 um²
+     - 4 × 33.25 × 46.8 + 4 × 16.72 × 42 = 9,033 um²
+     -
+   * - core at 48% / 55%
+     - 19,000 um²
+     - 23,520 um²
+     - taps neglected
+   * - height
+     - 141 um
+     - 290 um
+     - macro column
+   * - width
+     - 135 um
+     - 81 um
+     -
+
+The die is then 22 + 135 + 8 + 81 + 8 + 135 + 22 = 411 um wide and 305 um tall.
+
+The first synthesis estimates of the RTL, before placement, are well above these counts: about 42,600 cells for a
+lane (30,900 with the register enables turned into clock gates) and about 30,900 for the top's own logic, most of
+it in the port skids. The lane outline, and with it the die, will grow accordingly when it is set from the first
+synthesis.
+
+**Outlines from the first synthesis.** These figures replace the estimate once the partitions have been
+synthesized, and the floorplan scripts use them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 26 26
+
+   * - Item
+     - Lane
+     - Rule partition
+     - Top
+   * - synthesized cell area
+     - to be set from the first synthesis
+     - to be set from the first synthesis
+     - to be set from the first synthesis
+   * - tap area
+     - to be set from the first synthesis
+     - to be set from the first synthesis
+     -
+   * - core area
+     - to be set from the first synthesis
+     - to be set from the first synthesis
+     -
+   * - core width × height
+     - to be set from the first synthesis
+     - to be set from the first synthesis
+     - to be set from the first synthesis
+
+
+Power grid
+==========
+
+Partitions route on M1 to M6 and bring their power pins out on M6. Inside a partition the standard-cell rails on
+M1 and M2 connect through M5 straps (0.12 um wide, 2.16 um pitch) to M6 straps (0.288 um wide, 4.32 um pitch),
+which also cross all fakerams. The top routes on M1 to M7 and reaches the partitions' M6 power pins from its M7
+straps.
+
+The static IR-drop limit is 2.5% per rail for the whole block, with 2.5 mW for each SRAM. The drops of the levels
+add, so we share the limit out: 1.0% to each partition and 1.5% to the top.
+
+The top is fed as the chip grid above M7 would feed it, at feed points on its M7 straps. The M7 straps are 0.544 um
+wide with a VDD and a VSS strap every 10.24 um (160 M7 tracks), and the feed points lie every 43.2 um (160 cell
+rows) along each strap. The pitch comes from the drop along a strap between two feed points. We estimate about 140
+mW for the block (50 mW in the 20 SRAMs and about 0.8 uW per cell for the logic), or 200 mA at 0.7 V over 0.125
+mm², which is 1.6 uA per um². A strap then carries 1.6 × 10.24 = 16.4 uA per um of its length. M7 has about 0.40
+ohm per square, so a 0.544 um strap has 0.74 ohm per um. Fed at both ends of a span d, the drop in the middle is
+``i × r × d² / 8``, which for d = 43.2 um is 16.4e-6 × 0.74 × 43.2² / 8 = 2.8 mV, or 0.4% of 0.7 V. That leaves
+about 1.1% of the share of the top for its vias and lower layers. The first synthesis counts are well above the
+planned ones, but even at 1.5 times this current density the strap drop is 4.2 mV (0.6%). These power figures
+are estimates until the first power analysis with the workload activity.
+
+
+Timing
+======
+
+Corners and margins
+-------------------
+
+Setup is checked at SS, 0.63 V, 100 C, and hold at both SS and FF. All checks use 5% on-chip variation as
+early and late derates on cells and nets. The fakeram timing views are typical only, so they get 10% instead, and
+all figures that rest on them are estimates. Setup uncertainty is 3% of the period (30 ps for ``core_clk``,
+75 ps for ``hclk``) and hold uncertainty 10 ps. LVT is the main library. Repair may use SLVT for at most 35% of the
+cells of each level.
+
+The paths that we expect to bind are the rotation and offset loop, the prefix sum, the string RAM read
+through the 4:1 bank select to the response register, and the flop-to-flop hops between partitions. The RAM's
+clock-to-output is 0.218 ns in the typical view, 0.240 ns with the derate.
+
+Each fakeram input needs 50 ps of hold at all corners. We meet most of it by clocking each RAM about 50 ps early
+against the flops that drive it, rather than by about five buffers on each of the 3,632 RAM inputs. That costs
+setup on the RAM input paths, which are short paths from a register near the pins, and gives the read path the same
+time back.
+
+The base layout is repaired to about 40 ps of setup margin at 1.0 GHz. The 1.04 GHz revision (0.9615 ns) takes 38.5
+ps off each path, so a path that keeps that margin through routing meets it as it is, and the ECO limit of 4%
+of the instances of each level is for the paths that lose some of it.
+
+Partition port budgets
+----------------------
+
+Each signal between two partitions, or between a partition and the top's flops, leaves a flop and is captured by
+a flop. Such a hop has three parts: the launching partition's clock-to-output, logic and wire to its pin, the wire
+across the channel with the skew between the two clock pins, and the receiving partition's wire and logic from its
+pin to the capturing flop with setup.
+
+We give each partition 40% of the period for its part and keep 20% for the channel, skew and uncertainty. At
+1.0 ns that is 400 ps on each side and 200 ps between. The constraints of each partition therefore put an output delay
+of 60% of the period on all output ports and an input delay of 60% on all input ports. A path from a flop to an
+output pin must arrive 400 ps after the clock, and a path from an input pin has 400 ps to its flop. In the ECO
+revision the same shares give 385 ps and 192 ps.
+
+The 200 ps between is far more than the wire needs. The longest hop runs from a flop beside one partition's pin,
+across an 8 um channel, to a flop beside the other's, about 30 um of M4 to M6 in all. With about 20 ohm and 0.18
+fF per um that wire is 600 ohm and 5 fF, which adds well under 20 ps to a buffer's delay at SS. The rest of the 200
+ps covers the 30 ps of uncertainty and the skew between the partitions' clock pins, which the top's clock tree
+balances. Flat timing across the levels checks these hops and the port registers' skew.
+
+Top ports
+---------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 22 56
+
+   * - Ports
+     - Input and output delay
+     - Other side
+   * - ``ing*``
+     - 40% of ``core_clk``
+     - upstream parser
+   * - ``egr*``
+     - 50% of ``core_clk``
+     - egress scheduler
+   * - ``ahb_*``
+     - 45% of ``hclk``
+     - AHB-Lite fabric
+   * - all others
+     - 40%
+     - driven by a ``BUFx2`` cell, 4 fF load
+
+Crossings between ``hclk`` and ``core_clk`` are bounded by ``set_max_delay -ignore_clock_latency`` of 1.0 ns,
+with ``set_false_path -hold``. We do not use clock groups in the functional mode, so all crossings keep a bound.
+
+Clock tree
+----------
+
+The clock enters at the middle of the north edge. The clock tree of the top reaches the five partition clock pins
+with equal wire length and balances the insertion delays of the partitions, taken from their timing views, against
+the flops of the top.
+
+
+Verification
+============
+
+The reference model (``hrw_model_pkg``) is written from this document. It holds the rule, string and steering
+tables, edits one message at a time as the sections Edit engine and Errors say, and gives the expected egress
+bytes, error bit and event counts. Its self-test runs it against a set of vector files, with cases for each
+action at word boundaries and inside words, the longest insert and replacement, and each error case. The
+self-test passes all 52 cases in Verilator and in the simulator, and it was seen to fail on a copy of the vectors
+with one wrong expected output. The model does not cover timing, steering order or the register block, which the
+testbench checks at the ports.
+
+The top-level testbench drives ``hrw_top`` at its ports only and compares each egress message with the model. Its
+runs are selected by plusargs:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Run
+     - Checks
+   * - ``+test=actions``
+     - each action at word boundaries and inside words, the longest insert and replacement, null descriptors
+   * - ``+test=random +seed=1``, ``+seed=2``
+     - random traffic, rules, back-pressure and gaps on all lanes, descriptors leading and trailing the words
+   * - ``+test=contention``
+     - all lanes on one bank with one lane also on an idle bank
+   * - ``+test=tables``
+     - table operations, a full rule set, FULL and BAD_ROW, rules rewritten under lookups
+   * - ``+test=steering``
+     - steering writes under traffic, pending updates, per-flow order
+   * - ``+test=resets``
+     - each reset alone and both together, in mid-traffic, at the minimum length
+   * - ``+test=cdc_resets``
+     - resets in each cycle of a transfer between the clocks, and the first access after each reset
+   * - ``+test=malformed``
+     - each case of the section Errors
+   * - ``+test=workload``
+     - the workload above, printing ``FIGURE lane_gbps N``
+   * - ``+test=backlog``
+     - a descriptor backlog behind a stalled egress, and the rate after it clears
+   * - ``+test=short_messages``
+     - back-to-back messages of one to three words
+
+``FIGURE lane_gbps`` is the least of the four lanes' accepted ingress rate over the measurement window, in Gb/s,
+computed from the clock period of the run. The limit is 200.
