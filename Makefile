@@ -1,0 +1,187 @@
+# Serifos-HRW: lint, synthesis and layout by level
+#
+#   make synth-hrw_lane      netlist of one level (hrw_lane, hrw_rules, hrw_top)
+#   make place-hrw_lane      floorplan through global placement and scan stitching
+#   make ci-flow             what CI runs on the lane
+
+SHELL = /bin/bash
+.SHELLFLAGS = -eo pipefail -c
+.DELETE_ON_ERROR:
+
+include tools/tools.mk
+include flow/platform.mk
+
+LEVELS = hrw_lane hrw_rules hrw_top
+BUILD_DIR = build
+export FLOW_DIR = $(CURDIR)/flow
+
+RTL_PACKAGE = rtl/hrw_pkg.sv
+RTL_FILES = $(RTL_PACKAGE) $(filter-out $(RTL_PACKAGE),$(sort $(wildcard rtl/*.sv)))
+MODEL_FILES = $(sort $(wildcard tb/models/*.sv))
+
+.PHONY: help
+help:
+	@sed -n '3,6p' Makefile
+
+# Levels
+# Each level target runs this Makefile again with LEVEL set, which brings in the level's settings.
+LEVEL_TARGETS = lint synth synth-rl2 place abstract report checks equivalence check-floorplan
+$(foreach target,$(LEVEL_TARGETS),$(addprefix $(target)-,$(LEVELS))):
+	$(MAKE) LEVEL=$(lastword $(subst -, ,$@)) $(patsubst %-$(lastword $(subst -, ,$@)),%,$@)
+
+ifndef LEVEL
+.PHONY: check-floorplan-case
+check-floorplan-case:
+	$(MAKE) LEVEL=hrw_lane check-floorplan-case
+endif
+
+# Continuous integration
+# The lane from a clean checkout through global placement, its checks, and the proof that
+# its last netlist equals the RTL. Sign-off targets are added below this one.
+.PHONY: ci-flow
+ci-flow:
+	$(MAKE) LEVEL=hrw_lane place report checks check-floorplan equivalence
+	$(MAKE) check-floorplan-case
+
+# Reference model against its own cases
+MODEL_CHECK_DIR = $(BUILD_DIR)/model
+.PHONY: model-check
+model-check:
+	@mkdir -p $(MODEL_CHECK_DIR)
+	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --Mdir $(MODEL_CHECK_DIR)/obj \
+	    --top-module hrw_model_check model/hrw_model_pkg.sv tb/hrw_model_check.sv > $(MODEL_CHECK_DIR)/build.log
+	$(MODEL_CHECK_DIR)/obj/Vhrw_model_check | tee $(MODEL_CHECK_DIR)/run.log
+	grep -Eq "^[0-9]+ passed, 0 failed" $(MODEL_CHECK_DIR)/run.log
+
+# The whole design elaborated with two rule lookups per lane, from a copy of the package
+RL2_LINT_DIR = $(BUILD_DIR)/lint/rl2
+.PHONY: lint-rl2
+lint-rl2:
+	@mkdir -p $(RL2_LINT_DIR)
+	sed 's/RULE_LOOKUPS = 1;/RULE_LOOKUPS = 2;/' $(RTL_PACKAGE) > $(RL2_LINT_DIR)/hrw_pkg.sv
+	grep -q 'RULE_LOOKUPS = 2;' $(RL2_LINT_DIR)/hrw_pkg.sv
+	verilator --lint-only -Wno-fatal -Wno-lint -Wno-style --top-module hrw_top \
+	    $(RL2_LINT_DIR)/hrw_pkg.sv $(filter-out $(RTL_PACKAGE),$(RTL_FILES)) $(MODEL_FILES)
+
+# Everything CI runs, ending in one summary line
+.PHONY: ci
+ci:
+	scripts/ci.sh
+
+ifdef LEVEL
+include flow/$(LEVEL)/config.mk
+
+SYN_DIR = $(BUILD_DIR)/syn/$(LEVEL)
+PNR_DIR = $(BUILD_DIR)/pnr/$(LEVEL)
+NETLIST = $(SYN_DIR)/$(LEVEL).v
+SYNTH_FILES = $(RTL_FILES)
+SYNTH_LIB_FILES ?= $(LIB_FILES)
+export NETLIST
+export STAGE_NETLIST = $(PNR_DIR)/3_2_stitch.v
+
+.PHONY: lint synth synth-rl2 place abstract report checks equivalence check-floorplan check-floorplan-case
+
+# Lint
+lint:
+	verilator --lint-only -Wall -Wno-fatal --top-module $(DESIGN_NAME) $(RTL_FILES) $(MODEL_FILES)
+
+# Synthesis
+synth: $(NETLIST)
+
+$(NETLIST): $(RTL_FILES) $(SDC_FILE) tools/synth.tcl flow/$(LEVEL)/config.mk
+	$(call synthesize,$(SYN_DIR),$(SYN_DIR)/synth.log)
+
+# Two rule lookups per lane, from a copy of the package, for the cell counts only
+RL2_DIR = $(BUILD_DIR)/syn/rl2/$(LEVEL)
+synth-rl2: SYNTH_FILES = $(RL2_DIR)/hrw_pkg.sv $(filter-out $(RTL_PACKAGE),$(RTL_FILES))
+synth-rl2:
+	@mkdir -p $(RL2_DIR)
+	sed 's/RULE_LOOKUPS = 1;/RULE_LOOKUPS = 2;/' $(RTL_PACKAGE) > $(RL2_DIR)/hrw_pkg.sv
+	grep -q 'RULE_LOOKUPS = 2;' $(RL2_DIR)/hrw_pkg.sv
+	$(call synthesize,$(RL2_DIR),$(RL2_DIR)/synth.log)
+
+# Layout stages
+# Every stage reads the previous stage's database and writes its own, so a
+# changed script reruns the flow from its stage on.
+STAGE_DEPENDENCIES = flow/load.tcl flow/platform.mk flow/$(LEVEL)/config.mk $(SDC_FILE)
+
+# A level may replace a shared stage script with one of its own.
+stage_script = $(firstword $(wildcard flow/$(LEVEL)/$(1)) flow/$(1))
+
+define run_stage
+@mkdir -p $(PNR_DIR)/logs $(PNR_DIR)/reports
+STAGE_OUTPUT=$@ $(if $(2),STAGE_INPUT=$(2)) $(3) REPORTS_DIR=$(PNR_DIR)/reports \
+    $(PNR) $(1) 2>&1 | tee $(PNR_DIR)/logs/$(basename $(notdir $@)).log
+endef
+
+$(PNR_DIR)/2_1_floorplan.odb: $(NETLIST) $(ADDITIONAL_LEFS) $(call stage_script,floorplan.tcl) $(STAGE_DEPENDENCIES)
+	$(call run_stage,$(call stage_script,floorplan.tcl))
+
+$(PNR_DIR)/2_2_macros.odb: $(PNR_DIR)/2_1_floorplan.odb flow/$(LEVEL)/macros.tcl $(STAGE_DEPENDENCIES)
+	$(call run_stage,flow/$(LEVEL)/macros.tcl,$<)
+
+$(PNR_DIR)/2_3_pins.odb: $(PNR_DIR)/2_2_macros.odb flow/$(LEVEL)/pins.tcl flow/pin_groups.tcl $(STAGE_DEPENDENCIES)
+	$(call run_stage,flow/$(LEVEL)/pins.tcl,$<)
+
+$(PNR_DIR)/2_4_taps.odb: $(PNR_DIR)/2_3_pins.odb $(call stage_script,taps.tcl) $(STAGE_DEPENDENCIES)
+	$(call run_stage,$(call stage_script,taps.tcl),$<)
+
+$(PNR_DIR)/2_5_pdn.odb: $(PNR_DIR)/2_4_taps.odb $(call stage_script,pdn.tcl) $(STAGE_DEPENDENCIES)
+	$(call run_stage,$(call stage_script,pdn.tcl),$<)
+
+$(PNR_DIR)/2_6_scan.odb: $(PNR_DIR)/2_5_pdn.odb $(call stage_script,scan_swap.tcl) $(STAGE_DEPENDENCIES)
+	$(call run_stage,$(call stage_script,scan_swap.tcl),$<)
+
+$(PNR_DIR)/3_1_place.odb: $(PNR_DIR)/2_6_scan.odb $(call stage_script,global_place.tcl) $(STAGE_DEPENDENCIES)
+	$(call run_stage,$(call stage_script,global_place.tcl),$<)
+
+$(PNR_DIR)/3_2_stitch.odb: $(PNR_DIR)/3_1_place.odb $(call stage_script,scan_stitch.tcl) $(STAGE_DEPENDENCIES)
+	$(call run_stage,$(call stage_script,scan_stitch.tcl),$<)
+
+place: $(PNR_DIR)/3_2_stitch.odb
+
+# Partition views for the top
+abstract: $(PNR_DIR)/$(LEVEL).lef
+
+# The timing models are written without the port drivers, which would otherwise be counted
+# into every arc, the clock port's too, and each corner in a session of its own.
+$(PNR_DIR)/$(LEVEL).lef: $(PNR_DIR)/3_2_stitch.odb flow/abstract.tcl
+	grep -v '^set_driving_cell' $(SDC_FILE) > $(PNR_DIR)/views.sdc
+	$(call run_stage,flow/abstract.tcl,$<,SDC_FILE=$(PNR_DIR)/views.sdc ABSTRACT_LEF=$@ ABSTRACT_LIB=$(PNR_DIR)/$(LEVEL)_slow.lib)
+	$(call run_stage,flow/abstract.tcl,$<,SDC_FILE=$(PNR_DIR)/views.sdc LIB_FILES="$(BC_LIB_FILES) $(MACRO_LIBS)" ABSTRACT_LIB=$(PNR_DIR)/$(LEVEL)_fast.lib)
+	$(call run_stage,flow/abstract.tcl,$<,SDC_FILE=$(PNR_DIR)/views.sdc LIB_FILES="$(TC_LIB_FILES) $(MACRO_LIBS)" ABSTRACT_LIB=$(PNR_DIR)/$(LEVEL)_typical.lib)
+
+# The top asks each partition's own run for its views, which rebuilds them only when stale.
+$(BUILD_DIR)/pnr/%.lef: FORCE
+	$(MAKE) LEVEL=$(notdir $*) abstract
+
+$(BUILD_DIR)/pnr/%_slow.lib: $(BUILD_DIR)/pnr/%.lef
+	@test -f $@
+
+.PHONY: FORCE
+FORCE:
+
+# Reports and checks on the placed design
+report: $(PNR_DIR)/3_2_stitch.odb
+	$(call run_stage,flow/report_place.tcl,$<)
+
+checks: $(PNR_DIR)/3_2_stitch.odb
+	$(call sdc_unmatched,$(PNR_DIR)/logs/2_1_floorplan.log)
+	$(call run_stage,flow/checks.tcl,$<)
+
+check-floorplan: $(PNR_DIR)/3_2_stitch.odb
+	$(call run_stage,scripts/check_floorplan.tcl,,CHECK_INPUT=$<)
+
+# A small lane that breaks its targets: the check must fail on it, and this target shows how.
+check-floorplan-case:
+	@mkdir -p $(BUILD_DIR)/pnr/cases
+	CHECK_INPUT=tests/cases/bad_lane.def $(PNR) scripts/check_floorplan.tcl > $(BUILD_DIR)/pnr/cases/bad_lane.log 2>&1 || true
+	grep "FAIL:" $(BUILD_DIR)/pnr/cases/bad_lane.log
+	grep -q "^hrw_lane: [1-9][0-9]* failed" $(BUILD_DIR)/pnr/cases/bad_lane.log
+
+equivalence: $(PNR_DIR)/3_2_stitch.odb
+	@mkdir -p $(PNR_DIR)/equivalence
+	STAGE_INPUT=$< EQ_NETLIST=$(PNR_DIR)/3_2_stitch.eq.v $(PNR) tools/eq_netlist.tcl > $(PNR_DIR)/logs/eq_netlist.log 2>&1
+	$(call equivalence,$(realpath $(PNR_DIR))/equivalence,$(PNR_DIR)/3_2_stitch.eq.v)
+
+endif

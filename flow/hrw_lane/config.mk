@@ -1,0 +1,50 @@
+# hrw_lane settings
+
+export DESIGN_NAME = hrw_lane
+MACROS = fakeram7_64x256 fakeram7_256x32
+export ADDITIONAL_LEFS = $(call macro_lefs,$(MACROS))
+MACRO_LIBS = $(call macro_libs,$(MACROS))
+export LIB_FILES = $(WC_LIB_FILES) $(MACRO_LIBS)
+export SDC_FILE = constraints/hrw_lane.func.sdc
+
+# Synthesis and equivalence
+SYNTH_BLACKBOXES =
+EQ_RESETS = rst_n
+EQ_CLOCKS = core_clk
+
+# Floorplan
+# Two lanes and their channel stack to the rule partition's height.
+export CORE_UTILIZATION = 48
+export PLACE_AREA_ALLOWANCE = 3
+export CORE_HEIGHT = 140.4
+# A margin of 2.16 um puts the core edges on both the row grid and the M4 track grid,
+# so RAMs whose pins sit on tracks can also sit flush with the core.
+export CORE_MARGIN = 2.16
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M6
+
+# Macros
+export MACRO_ROWS_HALO_X = 2
+export MACRO_ROWS_HALO_Y = 2
+export RAM_PIN_CLEARANCE = 15
+
+# Pins
+export IO_PLACER_H = M4
+export IO_PLACER_V = M5
+
+# Taps and power grid
+export TAP_DISTANCE = 25
+export PDN_PIN_LAYER = M6
+export PDN_M5_PITCH = 5.4
+export PDN_M5_OFFSET = 0.3
+export PDN_M6_PITCH = 5.4
+export PDN_M6_OFFSET = 0.513
+
+# Placement
+export PLACE_DENSITY = 0.55
+export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 0
+
+# Scan: chains for each clock, numbered from the first
+export SCAN_CHAINS = core_clk 4
+export SCAN_FIRST_CHAIN = 0
+export SCAN_BAND = 5.4

@@ -1,0 +1,23 @@
+# Rule partition pins: each lane's port group across from that lane's own, the table port north
+
+source $::env(FLOW_DIR)/load.tcl
+source $::env(FLOW_DIR)/pin_groups.tcl
+
+set block [ord::get_db_block]
+set die_width [ord::dbu_to_microns [[$block getDieArea] xMax]]
+set die_height [ord::dbu_to_microns [[$block getDieArea] yMax]]
+
+# Lane port groups
+# Lanes 0 and 2 stand upright at the north end of their side, lanes 1 and 3 are flipped at the
+# south end, so their groups run in the opposite order.
+lassign $::env(LANE_RULE_PORTS) lane_from lane_to
+set north_offset [expr {$die_height - $::env(LANE_DIE_HEIGHT)}]
+place_group {l0_rq_* l0_rs_*} west [expr {$north_offset + $lane_from}] [expr {$north_offset + $lane_to}]
+place_group {l1_rq_* l1_rs_*} west [expr {$::env(LANE_DIE_HEIGHT) - $lane_to}] [expr {$::env(LANE_DIE_HEIGHT) - $lane_from}] descending
+place_group {l2_rq_* l2_rs_*} east [expr {$north_offset + $lane_from}] [expr {$north_offset + $lane_to}]
+place_group {l3_rq_* l3_rs_*} east [expr {$::env(LANE_DIE_HEIGHT) - $lane_to}] [expr {$::env(LANE_DIE_HEIGHT) - $lane_from}] descending
+
+# Table port and controls, toward the loader in the north strip
+place_group {tbl_* core_clk rst_n scan_en test_mode scan_in* scan_out*} north 1.0 [expr {$die_width - 1.0}]
+
+write_db $::env(STAGE_OUTPUT)

@@ -1,0 +1,55 @@
+# hrw_top settings
+
+export DESIGN_NAME = hrw_top
+PARTITIONS = hrw_lane hrw_rules
+PARTITION_VIEWS = $(foreach partition,$(PARTITIONS),$(BUILD_DIR)/pnr/$(partition)/$(partition))
+export ADDITIONAL_LEFS = $(addsuffix .lef,$(PARTITION_VIEWS))
+export LIB_FILES = $(WC_LIB_FILES) $(addsuffix _slow.lib,$(PARTITION_VIEWS))
+export SDC_FILE = constraints/hrw_top.func.sdc
+
+# Synthesis and equivalence
+# The partitions are hardened on their own, so synthesis sees them as boxes.
+SYNTH_LIB_FILES = $(WC_LIB_FILES)
+SYNTH_BLACKBOXES = hrw_lane hrw_rules
+EQ_RESETS = core_rst_n hresetn
+EQ_CLOCKS = core_clk hclk
+
+# Floorplan
+# The die is built around the partitions: lanes 0 and 1 on the west, lanes 2 and 3 on the east,
+# the rule partition between them, strips for the top's own logic along the sides and the north.
+export SIDE_STRIP = 22
+export NORTH_STRIP = 15
+export CHANNEL = 6
+export CHANNEL_LIMIT = 10
+# A margin of 2.16 um puts the core edges on both the row grid and the M4 track grid,
+# so partitions whose pins sit on tracks can also sit flush with the core.
+export CORE_MARGIN = 2.16
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# Macros
+export MACRO_ROWS_HALO_X = 1
+export MACRO_ROWS_HALO_Y = 1
+
+# Pins
+export IO_PLACER_H = M4
+export IO_PLACER_V = M5
+
+# Taps and power grid
+export TAP_DISTANCE = 25
+export PDN_PIN_LAYER = M7
+export PDN_M5_PITCH = 5.4
+export PDN_M5_OFFSET = 0.3
+export PDN_M6_PITCH = 5.4
+export PDN_M6_OFFSET = 0.513
+export PDN_M7_PITCH = 10.8
+export PDN_M7_OFFSET = 2.0
+
+# Placement
+export PLACE_DENSITY = 0.60
+export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 0
+
+# Scan: the top's own chains follow the sixteen lane chains and four rule chains
+export SCAN_CHAINS = core_clk 2 hclk 1
+export SCAN_FIRST_CHAIN = 20
+export SCAN_BAND = 5.4
