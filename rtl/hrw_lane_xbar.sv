@@ -138,6 +138,9 @@ module hrw_lane_xbar import hrw_pkg::*; #(
   logic [4:0] offset;
   logic [4:0] offset_select;
   logic flush;
+  logic [5:0] flush_bytes;
+  logic [31:0] below_flush;
+  logic held;
   logic started;
   logic held_error;
   logic [USER_W-1:0] held_user;
@@ -145,6 +148,8 @@ module hrw_lane_xbar import hrw_pkg::*; #(
 
   logic [5:0] offset_sum;
   logic word_full;
+  logic exact_full;
+  logic hold;
   logic overflow;
   logic [5:0][31:0][7:0] rotate_level;
   logic [31:0][7:0] rotated;
@@ -154,7 +159,12 @@ module hrw_lane_xbar import hrw_pkg::*; #(
 
   assign offset_sum = {1'b0, offset} + packed_bytes;
   assign word_full = offset_sum[5];
+  assign exact_full = offset_sum == 6'd32;
   assign overflow = offset_sum > 6'd32;
+
+  // A word that fills exactly is held back one step, because the step after it may carry no bytes
+  // and still end the message, and the held word must then leave with TLAST.
+  assign hold = packed_valid && exact_full && !packed_last;
 
   assign rotate_level[0] = packed_data;
 
@@ -169,6 +179,7 @@ module hrw_lane_xbar import hrw_pkg::*; #(
   always_comb begin
     for (int j = 0; j < 32; j++) begin
       below_offset[j] = 5'(j) < offset;
+      below_flush[j] = 6'(j) < flush_bytes;
       merged[j] = below_offset[j] ? window[j] : rotated[j];
     end
   end
@@ -186,17 +197,25 @@ module hrw_lane_xbar import hrw_pkg::*; #(
     if (flush) begin
       emit_valid = 1'b1;
       for (int j = 0; j < 32; j++) begin
-        emit_data[8*j +: 8] = below_offset[j] ? window[j] : 8'h00;
+        emit_data[8*j +: 8] = below_flush[j] ? window[j] : 8'h00;
       end
-      emit_bytes = {1'b0, offset};
+      emit_bytes = flush_bytes;
       emit_last = 1'b1;
       emit_error = held_error;
       emit_user = held_user;
+    end else if (packed_valid && held) begin
+      // The held word leaves on this step's credit; the step's own bytes start a new word.
+      emit_valid = 1'b1;
+      emit_data = window;
+      emit_bytes = 6'd32;
+      emit_last = packed_last && packed_bytes == 6'd0;
+      emit_error = packed_last && packed_bytes == 6'd0 && packed_error;
+      credit_return = packed_last && packed_bytes == 6'd0;
     end else if (packed_valid) begin
-      emit_valid = word_full || packed_last;
+      emit_valid = (word_full && !hold) || packed_last;
       emit_last = packed_last && !overflow;
       emit_error = packed_last && !overflow && packed_error;
-      credit_return = packed_last ? !overflow : !word_full;
+      credit_return = packed_last ? !overflow : !(word_full && !hold);
     end
   end
 
@@ -216,11 +235,17 @@ module hrw_lane_xbar import hrw_pkg::*; #(
       offset <= 5'd0;
       offset_select <= 5'd0;
       flush <= 1'b0;
+      held <= 1'b0;
       started <= 1'b0;
     end else begin
       offset <= offset_next;
       offset_select <= offset_next;
-      flush <= !flush && packed_valid && packed_last && overflow;
+      flush <= !flush && packed_valid && packed_last && (overflow || (held && packed_bytes != 6'd0));
+      if (flush) begin
+        held <= 1'b0;
+      end else if (packed_valid) begin
+        held <= hold;
+      end
       if (emit_valid) begin
         started <= !emit_last;
       end
@@ -231,8 +256,9 @@ module hrw_lane_xbar import hrw_pkg::*; #(
     if (packed_valid) begin
       held_error <= packed_error;
       held_user <= packed_user;
+      flush_bytes <= overflow ? {1'b0, offset_sum[4:0]} : packed_bytes;
       for (int j = 0; j < 32; j++) begin
-        if (word_full || !below_offset[j]) begin
+        if ((word_full && !hold) || !below_offset[j]) begin
           window[j] <= rotated[j];
         end
       end
@@ -244,7 +270,8 @@ module hrw_lane_xbar import hrw_pkg::*; #(
     if (rst_n) begin
       assert (!(flush && packed_valid)) else $error("hrw_lane_xbar: step arrived during a window flush");
       assert (!packed_valid || packed_bytes <= 6'd32) else $error("hrw_lane_xbar: step wider than a word");
-      assert (!(flush && offset == 5'd0)) else $error("hrw_lane_xbar: flush of an empty window");
+      assert (!(flush && flush_bytes == 6'd0)) else $error("hrw_lane_xbar: flush of an empty window");
+      assert (!(held && packed_valid && offset != 5'd0)) else $error("hrw_lane_xbar: held word with a partial window");
     end
   end
 
