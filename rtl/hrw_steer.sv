@@ -44,7 +44,7 @@ module hrw_steer import hrw_pkg::*; #(
   input  logic                         config_port,
   input  logic                         config_half,
   input  logic [31:0]                  config_data,
-  output logic [31:0]                  config_rdata,
+  output logic [1:0][1:0][31:0]        config_rdata,
   output logic [1:0]                   update_pending
 );
 
@@ -55,13 +55,27 @@ module hrw_steer import hrw_pkg::*; #(
   logic [1:0] desc_active;
   logic [1:0] port_lane;
   logic [1:0][1:0][COUNT_W-1:0] outstanding;
+  logic [1:0][1:0][COUNT_W-1:0] outstanding_next;
+  logic [1:0][1:0] message_left;
+  logic [1:0] drained;
   logic [1:0] pending;
+  logic [1:0] pending_status;
   logic [1:0] pending_half;
   // Each port's pending half is written on its own gated clock.
   /* verilator lint_off MULTIDRIVEN */
   logic [1:0][31:0] pending_data;
   /* verilator lint_on MULTIDRIVEN */
   logic [1:0][63:0] applied;
+  logic [1:0][63:0] table_next;
+  logic [1:0] just_applied;
+
+  // Table writes
+  logic             write_q;
+  logic             write_port_q;
+  logic             write_half_q;
+  logic [31:0]      write_data_q;
+  logic [1:0]       pending_before;
+  logic [1:0]       store;
 
   // Lane state
   logic [1:0] last_granted;
@@ -114,7 +128,7 @@ module hrw_steer import hrw_pkg::*; #(
       heads_first[i] = head_hdr_valid[i] & hdr_first[i] & head_desc_valid[i] & desc_first[i];
       numbers_match[i] = hdr_number[i] == desc_number[i];
       words_behind[i] = desc_number[i] == hdr_number[i] + 2'd1;
-      start_ready[i] = idle[i] & heads_first[i] & numbers_match[i] & !pending[i];
+      start_ready[i] = idle[i] & heads_first[i] & numbers_match[i] & !pending[i] & !just_applied[i];
 
       // Between messages a stream is dropped to its next first mark; of two first-marked heads with different
       // message numbers, the one that is behind is dropped as well.
@@ -253,51 +267,111 @@ module hrw_steer import hrw_pkg::*; #(
     end
   end
 
-  // Messages sent and not yet out of egress, per port and lane
+  // Messages sent and not yet out of egress, per port and lane. Whether both counts of a port are zero is
+  // registered beside them, which keeps the compare off the path from the counts to the table update.
+  always_comb begin
+    for (int i = 0; i < 2; i++) begin
+      for (int l = 0; l < 2; l++) begin
+        message_left[i][l] = egress_done[l] & (egress_port[l] == 2'(FIRST_PORT + i));
+        outstanding_next[i][l] = outstanding[i][l];
+        if (grant[l][i] & !message_left[i][l]) begin
+          outstanding_next[i][l] = outstanding[i][l] + 1'b1;
+        end else if (!grant[l][i] & message_left[i][l]) begin
+          outstanding_next[i][l] = outstanding[i][l] - 1'b1;
+        end
+      end
+    end
+  end
+
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
       outstanding <= '0;
+      drained <= '1;
     end else begin
+      outstanding <= outstanding_next;
       for (int i = 0; i < 2; i++) begin
-        for (int l = 0; l < 2; l++) begin
-          if (grant[l][i] & !(egress_done[l] & (egress_port[l] == 2'(FIRST_PORT + i)))) begin
-            outstanding[i][l] <= outstanding[i][l] + 1'b1;
-          end else if (!grant[l][i] & egress_done[l] & (egress_port[l] == 2'(FIRST_PORT + i))) begin
-            outstanding[i][l] <= outstanding[i][l] - 1'b1;
-          end
-        end
+        drained[i] <= (outstanding_next[i][0] == '0) & (outstanding_next[i][1] == '0);
       end
+    end
+  end
+
+  // Table writes arrive from the register block in the north strip and are registered here first, which gives the
+  // long wires a cycle of their own. The register block has already answered the write from pending as it was in
+  // the write's cycle, so the write is stored only if pending was clear then. It cannot have been set since,
+  // because a second write follows a whole handshake later.
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      write_q <= 1'b0;
+      pending_before <= '0;
+    end else begin
+      write_q <= config_write;
+      pending_before <= pending;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    write_port_q <= config_port;
+    write_half_q <= config_half;
+  end
+
+  logic write_clk;
+
+  hrw_clock_gate u_write_gate (
+    .clk       (core_clk),
+    .enable    (config_write),
+    .test_mode (test_mode),
+    .gated_clk (write_clk)
+  );
+
+  always_ff @(posedge write_clk) begin
+    write_data_q <= config_data;
+  end
+
+  always_comb begin
+    for (int i = 0; i < 2; i++) begin
+      store[i] = write_q & (write_port_q == i[0]) & !pending_before[i];
     end
   end
 
   // Table updates
+  // The ingress buffers look up the registered table, so a port starts no message in the cycle after its table
+  // changed, while the lookup of its held head catches up.
   always_comb begin
     for (int i = 0; i < 2; i++) begin
-      apply[i] = pending[i] & idle[i] & (outstanding[i][0] == '0) & (outstanding[i][1] == '0);
-      steer_table[i] = applied[i];
+      apply[i] = pending[i] & idle[i] & drained[i];
+      table_next[i] = applied[i];
       if (apply[i]) begin
         if (pending_half[i]) begin
-          steer_table[i][63:32] = pending_data[i];
+          table_next[i][63:32] = pending_data[i];
         end else begin
-          steer_table[i][31:0] = pending_data[i];
+          table_next[i][31:0] = pending_data[i];
         end
       end
     end
   end
 
+  assign steer_table = applied;
+
+  // pending_status is a copy of pending for the register block in the north strip, so that its long wire is
+  // not a load on the grant logic.
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
       applied <= '0;
+      just_applied <= '0;
       pending <= '0;
+      pending_status <= '0;
       pending_half <= '0;
     end else begin
-      applied <= steer_table;
+      applied <= table_next;
+      just_applied <= apply;
       for (int i = 0; i < 2; i++) begin
         if (apply[i]) begin
           pending[i] <= 1'b0;
-        end else if (config_write & (config_port == i[0]) & !pending[i]) begin
+          pending_status[i] <= 1'b0;
+        end else if (store[i]) begin
           pending[i] <= 1'b1;
-          pending_half[i] <= config_half;
+          pending_status[i] <= 1'b1;
+          pending_half[i] <= write_half_q;
         end
       end
     end
@@ -308,28 +382,31 @@ module hrw_steer import hrw_pkg::*; #(
 
     hrw_clock_gate u_gate (
       .clk       (core_clk),
-      .enable    (config_write & (config_port == 1'(i)) & !pending[i]),
+      .enable    (store[i]),
       .test_mode (test_mode),
       .gated_clk (pending_clk)
     );
 
     always_ff @(posedge pending_clk) begin
-      pending_data[i] <= config_data;
+      pending_data[i] <= write_data_q;
     end
   end
 
-  // The stored table reads back at once, with a pending half in place of the applied one
+  // The stored table reads back with a pending half in place of the applied one. Every port and half is offered
+  // here and the access picks one in the north strip, so a read does not travel to the side strip and back.
   always_comb begin
-    if (pending[config_port] & (pending_half[config_port] == config_half)) begin
-      config_rdata = pending_data[config_port];
-    end else if (config_half) begin
-      config_rdata = applied[config_port][63:32];
-    end else begin
-      config_rdata = applied[config_port][31:0];
+    for (int i = 0; i < 2; i++) begin
+      for (int h = 0; h < 2; h++) begin
+        if (pending[i] & (pending_half[i] == h[0])) begin
+          config_rdata[i][h] = pending_data[i];
+        end else begin
+          config_rdata[i][h] = applied[i][32 * h +: 32];
+        end
+      end
     end
   end
 
-  assign update_pending = pending;
+  assign update_pending = pending_status;
 
   // Invariants
   always_ff @(posedge core_clk) begin
@@ -340,11 +417,13 @@ module hrw_steer import hrw_pkg::*; #(
         for (int l = 0; l < 2; l++) begin
           assert (!(grant[l][i] & (outstanding[i][l] == '1)))
             else $error("hrw_steer: outstanding message count overflow");
-          assert (!(!grant[l][i] & egress_done[l] & (egress_port[l] == 2'(FIRST_PORT + i)) & (outstanding[i][l] == '0)))
+          assert (!(!grant[l][i] & message_left[i][l] & (outstanding[i][l] == '0)))
             else $error("hrw_steer: message left egress that was never sent");
         end
         assert (!(apply[i] & granted[i]))
           else $error("hrw_steer: table applied while a message starts");
+        assert (!(store[i] & pending[i]))
+          else $error("hrw_steer: table write stored while an update is pending");
       end
     end
   end

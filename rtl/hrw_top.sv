@@ -107,6 +107,7 @@ module hrw_top import hrw_pkg::*; (
   logic core_rst_sync_n;
   logic hclk_rst_n;
   logic core_rst_q_n;
+  logic [1:0] side_rst_n;
   logic rules_rst_n;
   logic [LANES-1:0] lane_rst_n;
 
@@ -124,10 +125,12 @@ module hrw_top import hrw_pkg::*; (
     .sync_rst_n (hclk_rst_n)
   );
 
-  // One pipeline flop to each partition, and one for the top's own core logic. They hold the same value but are
-  // placed apart, next to their partitions, so synthesis must keep them separate.
+  // One pipeline flop to each partition, one for the top's core logic in the north strip and one for each side
+  // strip (0 west, 1 east). They hold the same value but are placed apart, next to the logic that they reset,
+  // so synthesis must keep them separate.
   always_ff @(posedge core_clk) begin
     core_rst_q_n <= core_rst_sync_n;
+    side_rst_n <= {2{core_rst_sync_n}};
     rules_rst_n <= core_rst_sync_n;
     lane_rst_n <= {LANES{core_rst_sync_n}};
   end
@@ -233,7 +236,7 @@ module hrw_top import hrw_pkg::*; (
   for (genvar n = 0; n < LANES; n++) begin : g_ingress
     hrw_top_ingress u_ingress (
       .core_clk            (core_clk),
-      .rst_n               (core_rst_q_n),
+      .rst_n               (side_rst_n[n / 2]),
       .test_mode           (test_mode),
       .hdr_tdata           (ing_hdr_tdata[n]),
       .hdr_tkeep           (ing_hdr_tkeep[n]),
@@ -274,12 +277,12 @@ module hrw_top import hrw_pkg::*; (
   logic                              steer_port;
   logic                              steer_half;
   logic [31:0]                       steer_data;
-  logic [1:0][31:0]                  steer_rdata;
+  logic [LANES-1:0][1:0][31:0]       steer_rdata;
   logic [LANES-1:0]                  steer_pending;
 
   hrw_steer #(.FIRST_PORT(0)) u_steer_west (
     .core_clk            (core_clk),
-    .rst_n               (core_rst_q_n),
+    .rst_n               (side_rst_n[0]),
     .test_mode           (test_mode),
     .head_hdr_valid      (head_hdr_valid[1:0]),
     .head_hdr_tdata      (head_hdr_tdata[1:0]),
@@ -307,13 +310,13 @@ module hrw_top import hrw_pkg::*; (
     .config_port         (steer_port),
     .config_half         (steer_half),
     .config_data         (steer_data),
-    .config_rdata        (steer_rdata[0]),
+    .config_rdata        (steer_rdata[1:0]),
     .update_pending      (steer_pending[1:0])
   );
 
   hrw_steer #(.FIRST_PORT(2)) u_steer_east (
     .core_clk            (core_clk),
-    .rst_n               (core_rst_q_n),
+    .rst_n               (side_rst_n[1]),
     .test_mode           (test_mode),
     .head_hdr_valid      (head_hdr_valid[3:2]),
     .head_hdr_tdata      (head_hdr_tdata[3:2]),
@@ -341,7 +344,7 @@ module hrw_top import hrw_pkg::*; (
     .config_port         (steer_port),
     .config_half         (steer_half),
     .config_data         (steer_data),
-    .config_rdata        (steer_rdata[1]),
+    .config_rdata        (steer_rdata[3:2]),
     .update_pending      (steer_pending[3:2])
   );
 
@@ -575,7 +578,7 @@ module hrw_top import hrw_pkg::*; (
   for (genvar n = 0; n < LANES; n++) begin : g_egress
     hrw_top_egress u_egress (
       .core_clk     (core_clk),
-      .rst_n        (core_rst_q_n),
+      .rst_n        (side_rst_n[n / 2]),
       .test_mode    (test_mode),
       .lane_tdata   (lane_out_tdata[n]),
       .lane_tkeep   (lane_out_tkeep[n]),
@@ -595,15 +598,31 @@ module hrw_top import hrw_pkg::*; (
   end
 
   // Event counters
-  logic [4:0]  counter_index;
-  logic [31:0] counter_value;
+  // The lanes' event pulses are registered beside their lanes in the side strips and then travel to the
+  // counters in the north strip for a whole cycle, so an event is counted one cycle later.
+  logic [LANES-1:0][EVENTS-1:0] lane_events;
+  logic                         counter_capture;
+  logic [4:0]                   counter_index;
+  logic [31:0]                  counter_value;
+
+  always_ff @(posedge core_clk) begin
+    for (int n = 0; n < LANES; n++) begin
+      if (!side_rst_n[n / 2]) begin
+        lane_events[n] <= '0;
+      end else begin
+        lane_events[n] <= ev_pulse[n];
+      end
+    end
+  end
 
   hrw_counters u_counters (
-    .core_clk   (core_clk),
-    .rst_n      (core_rst_q_n),
-    .ev_pulse   (ev_pulse),
-    .read_index (counter_index),
-    .read_value (counter_value)
+    .core_clk     (core_clk),
+    .rst_n        (core_rst_q_n),
+    .test_mode    (test_mode),
+    .ev_pulse     (lane_events),
+    .read_capture (counter_capture),
+    .read_index   (counter_index),
+    .read_value   (counter_value)
   );
 
   // Core in reset or clearing its tables
@@ -746,6 +765,7 @@ module hrw_top import hrw_pkg::*; (
   );
 
   // Steering and counter handshake
+  logic                         access_core_rst_n;
   logic                         access_request_valid;
   logic [ACCESS_REQUEST_W-1:0]  access_request;
   logic                         access_request_ack;
@@ -767,7 +787,7 @@ module hrw_top import hrw_pkg::*; (
     .dst_clk        (core_clk),
     .dst_rst_n      (core_rst_q_n),
     .test_mode      (test_mode),
-    .dst_half_rst_n (),
+    .dst_half_rst_n (access_core_rst_n),
     .dst_valid      (access_request_valid),
     .dst_word       (access_request),
     .dst_ack        (access_request_ack),
@@ -775,6 +795,8 @@ module hrw_top import hrw_pkg::*; (
   );
 
   hrw_top_access u_access (
+    .core_clk        (core_clk),
+    .rst_n           (access_core_rst_n),
     .request_valid   (access_request_valid),
     .request_write   (access_request[ACCESS_REQUEST_W-1]),
     .request_counter (access_request[ACCESS_REQUEST_W-2]),
@@ -789,6 +811,7 @@ module hrw_top import hrw_pkg::*; (
     .steer_data      (steer_data),
     .steer_rdata     (steer_rdata),
     .steer_pending   (steer_pending),
+    .counter_capture (counter_capture),
     .counter_index   (counter_index),
     .counter_value   (counter_value)
   );

@@ -71,7 +71,8 @@ module hrw_top_ingress import hrw_pkg::*; (
   );
 
   // Steering entry of the next head word, looked up a cycle early to keep the table read off the grant path.
-  // The table input already holds this cycle's update, so a held head follows a newly applied table.
+  // The table changes only while the port is between messages, and the steering starts no message in the cycle
+  // after a change, so a held head has followed the new table by the time it can start.
   assign head_hash = head_word[HDR_W-HDR_USER_W+HU_HASH_LSB +: 6];
   assign refill_hash = refill_word[HDR_W-HDR_USER_W+HU_HASH_LSB +: 6];
 
