@@ -10,15 +10,9 @@ set_clock_uncertainty -hold 10 [get_clocks core_clk]
 set_clock_uncertainty -setup 300 [get_clocks hclk]
 set_clock_uncertainty -hold 10 [get_clocks hclk]
 
-# Crossings
-# hclk and core_clk are asynchronous, and every path between them ends in a two-flop
-# synchronizer or in a handshake word that stays held until its toggle is synchronized.
-# Such a path is held to 1 ns, whatever the clock tree latencies.
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks core_clk]
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks hclk]
-# Hold between two asynchronous clocks is not checked.
-set_false_path -hold -from [get_clocks hclk] -to [get_clocks core_clk]
-set_false_path -hold -from [get_clocks core_clk] -to [get_clocks hclk]
+# Clock relation
+# In test mode both clocks come from the tester at one period and in phase, so paths between them,
+# the reset bypass included, are timed as ordinary single-cycle paths and need no exception.
 
 # Mode
 # Scan shift: clock gates held open, resets taken from the ports past their synchronizers,
@@ -86,9 +80,3 @@ set_input_delay {*}$hclk_outside -max $hclk_budget $hclk_control_inputs
 set_input_delay {*}$hclk_outside -min 0 $hclk_control_inputs
 set_output_delay {*}$hclk_outside -max $hclk_budget $hclk_control_outputs
 set_output_delay {*}$hclk_outside -min 0 $hclk_control_outputs
-
-# Reset bypass
-# With the reset synchronizers bypassed in test mode, hresetn reaches the core half of each handshake
-# directly, so that crossing starts at a port whose budget is already spent on the outside. It keeps the
-# 1 ns of a crossing, counted after the budget.
-set_max_delay [expr {$hclk_budget + 1000}] -ignore_clock_latency -from [get_ports hresetn] -to [get_clocks core_clk]
