@@ -57,6 +57,7 @@ cp -r $(SYN_DIR)/stages $(1)/in/stages
   echo "constants: {scan_en: 0}"; \
   echo "reset: {$(subst @, ,$(subst $(space),$(comma) ,$(addsuffix :@0,$(EQ_RESETS))))}"; \
   echo "reset_cycles: 4"; \
+  $(if $(word 2,$(EQ_CLOCKS)),echo "control_rule: off"; echo "crossings: best_effort";) \
   echo "hints: ['in/stages']"; \
   echo "budget_wall_s: $(EQ_BUDGET_S)"; \
   echo "threads: $(THREADS)"; \
