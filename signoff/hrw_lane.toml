@@ -1,0 +1,42 @@
+include = "signoff/hrw_lane.limits.toml"
+design = "designs/hrw_lane.json"
+
+[files]
+synth = "build/syn/hrw_lane/hrw_lane.v"
+def = "build/pnr/hrw_lane/6_final.def"
+gds = "build/pnr/hrw_lane/6_final.gds"
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["tb/models/fakeram7_64x256.sv"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["tb/models/fakeram7_256x32.sv"]
+
+[[mode]]
+name = "func"
+sdc = ["constraints/hrw_lane.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/hrw_lane.shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/hrw_lane.capture.sdc"]
+
+# Partition port budgets: 60% of the period outside, derived in the specification
+[[timing.port]]
+name = "*"
+modes = ["func", "shift", "capture"]
+input_pct = [0.0, 60.0]
+output_pct = [0.0, 60.0]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 4.0
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and chained after placement; the RTL ties scan_out low"
