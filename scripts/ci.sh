@@ -33,7 +33,7 @@ signoff_step() {
 }
 
 # Locked limits
-signoff_step lock signoff lock
+step lock signoff lock
 
 # Reference model against its own cases
 step model make model-check
