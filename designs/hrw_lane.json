@@ -2,6 +2,7 @@
   "top": "hrw_lane",
   "files": [
     "rtl/hrw_pkg.sv",
+    "rtl/hrw_clock_gate.sv",
     "rtl/hrw_fifo.sv",
     "rtl/hrw_lane.sv",
     "rtl/hrw_lane_edit.sv",
@@ -31,7 +32,6 @@
     "files": [
       "rtl/hrw_ahb_regs.sv",
       "rtl/hrw_cdc_word.sv",
-      "rtl/hrw_clock_gate.sv",
       "rtl/hrw_counters.sv",
       "rtl/hrw_reset_sync.sv",
       "rtl/hrw_rules.sv",

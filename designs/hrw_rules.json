@@ -2,6 +2,7 @@
   "top": "hrw_rules",
   "files": [
     "rtl/hrw_pkg.sv",
+    "rtl/hrw_clock_gate.sv",
     "rtl/hrw_rules.sv",
     "rtl/hrw_rules_bank.sv",
     "rtl/hrw_rules_fifo.sv",
@@ -30,7 +31,6 @@
     "files": [
       "rtl/hrw_ahb_regs.sv",
       "rtl/hrw_cdc_word.sv",
-      "rtl/hrw_clock_gate.sv",
       "rtl/hrw_counters.sv",
       "rtl/hrw_fifo.sv",
       "rtl/hrw_lane.sv",
