@@ -130,8 +130,9 @@ Second review
      - A steering write that completes only when the new table applies holds the AHB bus for as long as an egress
        port is stalled.
      - medium
-     - The write is stored at once and ends OKAY with a pending bit in STATUS. A second write to that port while
-       pending ends with ERROR.
+     - The write is stored as pending and ends OKAY as soon as the core has taken it, a handshake of a few
+       ``hclk`` cycles whatever the stream ports do. STATUS shows the pending bit until the new table applies, and
+       a second write to that port while pending ends with ERROR.
      - ``+test=steering``
    * - DR-16
      - A reset synchronizer whose output asserts asynchronously reaches synchronous-reset flops of a running domain

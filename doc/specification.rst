@@ -980,33 +980,53 @@ lane (30,900 with the register enables turned into clock gates) and about 30,900
 it in the port skids. The lane outline, and with it the die, will grow accordingly when it is set from the first
 synthesis.
 
-**Outlines from the first synthesis.** These figures replace the estimate once the partitions have been
-synthesized, and the floorplan scripts use them.
+**Outlines from the first synthesis.** The floorplan scripts derive each partition's core from the synthesized
+cell area, grown by the share that scan flops, port buffers and placement repair added in the first placement, plus
+taps and macros, at the target utilization and a fixed height. The figures below are from commit 7d4e42a (runs
+lane-place-2 and rules-place-2) and the top from 603579e (top-place-2). A 2.16 um margin on every side puts the core
+edges on both the row grid and the M4 track grid.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 26 26 26
+   :widths: 28 24 24 24
 
    * - Item
      - Lane
      - Rule partition
      - Top
-   * - synthesized cell area
-     - to be set from the first synthesis
-     - to be set from the first synthesis
-     - to be set from the first synthesis
-   * - tap area
-     - to be set from the first synthesis
-     - to be set from the first synthesis
-     -
-   * - core area
-     - to be set from the first synthesis
-     - to be set from the first synthesis
-     -
+   * - synthesized cells, cell area
+     - 30,629 cells, 5,565 um²
+     - 12,194 cells, 1,839 um²
+     - 29,431 cells (own logic)
+   * - placed cells, cell area
+     - 32,988 cells, 6,674 um²
+     - 15,627 cells, 2,351 um²
+     - 34,523 cells, 5,704 um²
+   * - taps
+     - 73 um²
+     - 124 um²
+     - 272 um²
+   * - macros
+     - 3,463 um²
+     - 9,033 um²
+     - 113,350 um² (partitions)
    * - core width × height
-     - to be set from the first synthesis
-     - to be set from the first synthesis
-     - to be set from the first synthesis
+     - 152.6 × 140.4 um
+     - 72.3 × 289.4 um
+     - 446.5 × 308.9 um
+   * - core area, utilization
+     - 21,426 um², 47.65%
+     - 20,928 um², 54.99%
+     - 137,923 um²
+   * - die width × height, area
+     - 156.9 × 144.7 um, 22,710 um²
+     - 76.6 × 293.8 um, 22,509 um²
+     - 450.8 × 313.2 um, 141,205 um²
+
+The lane came out 18 um wider than the first estimate because its placed cell area is 6,674 um² against 5,640. The
+die is 451 um wide: two side strips, two lanes of 156.9 um, the rule partition of 76.6 um and two channels of 6 um.
+Stacked lanes leave a channel of 4.32 um between them. These outlines are not frozen yet: they are set again from the
+frozen RTL's placed cell area.
 
 
 Power grid
