@@ -590,8 +590,9 @@ Resets seen at the ports
        are cleared. Table commands, steering accesses and counter reads end with ERROR in that time. Staging
        registers, TBL_STATUS and TBL_RD keep their values.
    * - ``hresetn`` alone
-     - The AHB slave ignores transfers, with ``ahb_hreadyout`` high and OKAY, until four ``hclk`` edges after
-       release. Staging registers, TBL_STATUS and TBL_RD are 0.
+     - The AHB slave leaves reset on the fourth rising ``hclk`` edge after release and ignores any address phase
+       sampled up to that edge, with ``ahb_hreadyout`` high and OKAY. Staging registers, TBL_STATUS and TBL_RD
+       are 0.
      - Traffic goes on. Rules, strings, steering tables, pending steering updates and counters keep their values.
 
 After ``core_rst_n`` is released, each ingress stream is dropped up to its next first-marked item, and the two
@@ -602,9 +603,9 @@ first message out of a port after a reset is the first one whose first word and 
 the reset.
 
 The stream ports take their first transfer five ``core_clk`` edges after ``core_rst_n`` is released. The AHB
-slave takes its first transfer four ``hclk`` edges after ``hresetn`` is released and answers it as usual. A table
-command, steering access or counter read ends with ERROR until STATUS[0] is 1, so software waits for STATUS[0]
-after either reset.
+slave samples the address phase of its first transfer on the fifth rising ``hclk`` edge after ``hresetn`` is
+released and answers it as usual. A table command, steering access or counter read ends with ERROR until
+STATUS[0] is 1, so software waits for STATUS[0] after either reset.
 
 
 Partition ports
