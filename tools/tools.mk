@@ -6,6 +6,10 @@ THREADS = 4
 # Layout stages take OpenROAD's command line and Tcl.
 PNR = laypnr -no_init -no_splash -threads $(THREADS) -exit
 
+# Clock tree limits, in the layout tool's own options: the slew aimed at on register
+# clock pins and the skew that the tree may spend on timing
+export CTS_ARGS = -max_slew $(CTS_MAX_SLEW) -max_skew $(CTS_MAX_SKEW)
+
 # Synthesis of one level: tools/synth.tcl with the level's settings in the environment
 # $(1): results folder, $(2): log file
 define synthesize
@@ -77,3 +81,20 @@ tools-present:
 	  command -v $$tool > /dev/null || { echo "missing tool: $$tool"; exit 1; }; \
 	  echo "$$tool: $$($$tool --version 2>&1 | head -1)"; \
 	done
+
+# The bench in the team's simulator, four-state, every run of the sign-off configuration
+POPPY_DIR = $(BUILD_DIR)/poppy
+POPPY_RUNS = actions "random +seed=1" "random +seed=2" contention tables steering resets cdc_resets malformed workload backlog short_messages
+.PHONY: bench-poppy
+bench-poppy:
+	@mkdir -p $(POPPY_DIR)
+	@printf '%s\n' +incdir+tb rtl/hrw_pkg.sv $(filter-out rtl/hrw_pkg.sv,$(sort $(wildcard rtl/*.sv))) \
+	    $(sort $(wildcard tb/models/*.sv)) model/hrw_model_pkg.sv tb/hrw_axis_check.sv tb/hrw_ahb_check.sv tb/hrw_tb.sv \
+	    > $(POPPY_DIR)/files.f
+	@failed=0; for run in $(POPPY_RUNS); do \
+	  name=$$(echo $$run | tr -c 'a-z0-9\n' '_'); \
+	  args=$$(echo +test=$$run); \
+	  poppy sim -f $(POPPY_DIR)/files.f --top hrw_tb --threads $(THREADS) $$args +period_ns=1.0 > $(POPPY_DIR)/$$name.log 2>&1; \
+	  if [ "$$(grep -E '^BENCH (PASS|FAIL)' $(POPPY_DIR)/$$name.log | tail -1)" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" $(POPPY_DIR)/$$name.log; then \
+	    echo "pass $$args"; else echo "FAIL $$args (see $(POPPY_DIR)/$$name.log)"; failed=1; fi; \
+	done; exit $$failed
