@@ -47,6 +47,9 @@ for level in hrw_top hrw_lane hrw_rules; do
   signoff_step "bench_${level}" run "signoff/${level}.toml" --only lock,design,bench -j 8 --out "build/signoff/ci_${level}"
 done
 
+# The same runs in four-state simulation
+step bench_four_state make bench-poppy
+
 # Synthesis of every level, the lane placed and proved equal to its RTL
 step synth_rules make synth-hrw_rules
 step synth_top make synth-hrw_top
