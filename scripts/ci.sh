@@ -42,9 +42,9 @@ step model make model-check
 step lint make lint-hrw_top
 step lint_two_lookups make lint-rl2
 
-# Bench, design rules and mutants at every level
+# Design rules, bench and mutants at every level
 for level in hrw_top hrw_lane hrw_rules; do
-  signoff_step "bench_${level}" run "signoff/${level}.toml" --only lock,design,bench -j 8 --out "build/signoff/ci_${level}"
+  signoff_step "bench_${level}" run "signoff/${level}.toml" --only lock,design,bench,mutants -j 8 --out "build/signoff/ci_${level}"
 done
 
 # The same runs in four-state simulation

@@ -14,6 +14,11 @@ model = ["tb/models/fakeram7_64x256.sv"]
 name = "fakeram7_256x32"
 model = ["tb/models/fakeram7_256x32.sv"]
 
+# Used by the rest of the block, which the top's bench simulates around this partition
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.sv"]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/hrw_lane.func.sdc"]
