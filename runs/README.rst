@@ -131,3 +131,15 @@ before the named commit.
      - 34,523
      - 137,923
      - placement
+   * - bench-1
+     - 803b909
+     - hrw_top
+     - bench, twelve runs
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - lane_gbps 203.5 (sign-off bench check)
