@@ -602,7 +602,9 @@ message whose first word or first descriptor was taken before the reset, even if
 first message out of a port after a reset is the first one whose first word and first descriptor both arrive after
 the reset.
 
-The stream ports take their first transfer five ``core_clk`` edges after ``core_rst_n`` is released. The AHB
+The core logic leaves reset on the fifth rising ``core_clk`` edge after ``core_rst_n`` is released (four
+synchronizer stages and the pipeline flop to the partitions). The ingress ready flops rise on the sixth edge, so the
+first stream transfer is taken on the seventh. The AHB
 slave samples the address phase of its first transfer on the fifth rising ``hclk`` edge after ``hresetn`` is
 released and answers it as usual. A table command, steering access or counter read ends with ERROR until
 STATUS[0] is 1, so software waits for STATUS[0] after either reset.
