@@ -2,10 +2,10 @@
 Serifos-HRW design review
 ==========================
 
-The architecture was reviewed twice before the RTL: once as first planned, and again after the fixes, against the
-reset, steering and throughput rules that those fixes had added. Each finding below was shown with a failing case,
-and each is fixed in the design that the Serifos-HRW specification describes. The last column names the bench run
-or flow run that covers it. Bench runs are named by their plusargs.
+The architecture plan was reviewed before the RTL, and a second review of the fixed plan looked again at the reset,
+steering and throughput rules that the fixes had added. Each finding below came with a failing case, and each is
+fixed in the design that the Serifos-HRW specification describes. The last column names the bench run or flow run
+that covers it. Bench runs are named by their plusargs, and every one of them passes on the current RTL.
 
 First review
 ============
@@ -92,7 +92,7 @@ First review
      - high
      - Side strips of about 22 um, and the second lane of each side mirrored so that the ingress pin groups
        face each other.
-     - Global route of the top, no overflow in the side strips
+     - Global route of the top, no overflow in the side strips (not run yet: the top is placed only)
    * - DR-12
      - A size rule on synthesized cells picks two lookups per lane, which places about 160,000 cells and fills
        78% of the rule partition with RAMs.
