@@ -2,6 +2,7 @@
 #
 #   make synth-hrw_lane      netlist of one level (hrw_lane, hrw_rules, hrw_top)
 #   make place-hrw_lane      floorplan through global placement and scan stitching
+#   make final-hrw_lane      clock tree, routing, fill, and the final database, DEF and GDS
 #   make ci-flow             what CI runs on the lane
 
 SHELL = /bin/bash
@@ -21,11 +22,11 @@ MODEL_FILES = $(sort $(wildcard tb/models/*.sv))
 
 .PHONY: help
 help:
-	@sed -n '3,6p' Makefile
+	@sed -n '3,7p' Makefile
 
 # Levels
 # Each level target runs this Makefile again with LEVEL set, which brings in the level's settings.
-LEVEL_TARGETS = lint synth synth-rl2 place abstract report checks equivalence check-floorplan
+LEVEL_TARGETS = lint synth synth-rl2 place cts grt route final abstract report checks equivalence check-floorplan
 $(foreach target,$(LEVEL_TARGETS),$(addprefix $(target)-,$(LEVELS))):
 	$(MAKE) LEVEL=$(lastword $(subst -, ,$@)) $(patsubst %-$(lastword $(subst -, ,$@)),%,$@)
 
@@ -79,7 +80,7 @@ SYNTH_LIB_FILES ?= $(LIB_FILES)
 export NETLIST
 export STAGE_NETLIST = $(PNR_DIR)/3_2_stitch.v
 
-.PHONY: lint synth synth-rl2 place abstract report checks equivalence check-floorplan check-floorplan-case
+.PHONY: lint synth synth-rl2 place cts grt route final abstract report checks equivalence check-floorplan check-floorplan-case
 
 # Lint
 lint:
@@ -139,6 +140,49 @@ $(PNR_DIR)/3_2_stitch.odb: $(PNR_DIR)/3_1_place.odb $(call stage_script,scan_sti
 	$(call run_stage,$(call stage_script,scan_stitch.tcl),$<)
 
 place: $(PNR_DIR)/3_2_stitch.odb
+
+# Clock tree and routing stages
+# From the clock tree on, the stages load the slow and fast corners together, and
+# the constraints count port delays from the built tree.
+ROUTE_DEPENDENCIES = $(STAGE_DEPENDENCIES) flow/load_corners.tcl flow/stage_summary.tcl
+AFTER_TREE = CLOCK_TREE_BUILT=1
+
+$(PNR_DIR)/3_3_resize.odb: $(PNR_DIR)/3_2_stitch.odb flow/resize.tcl $(ROUTE_DEPENDENCIES)
+	$(call run_stage,flow/resize.tcl,$<)
+
+$(PNR_DIR)/4_1_cts.odb: $(PNR_DIR)/3_3_resize.odb flow/clock_tree.tcl $(ROUTE_DEPENDENCIES)
+	$(call run_stage,flow/clock_tree.tcl,$<)
+
+$(PNR_DIR)/5_1_grt.odb: $(PNR_DIR)/4_1_cts.odb flow/global_route.tcl $(ROUTE_DEPENDENCIES)
+	$(call run_stage,flow/global_route.tcl,$<,$(AFTER_TREE))
+
+$(PNR_DIR)/5_2_route.odb: $(PNR_DIR)/5_1_grt.odb flow/detail_route.tcl $(ROUTE_DEPENDENCIES)
+	$(call run_stage,flow/detail_route.tcl,$<,$(AFTER_TREE))
+
+$(PNR_DIR)/5_3_repair.odb: $(PNR_DIR)/5_2_route.odb flow/route_repair.tcl $(ROUTE_DEPENDENCIES)
+	$(call run_stage,flow/route_repair.tcl,$<,$(AFTER_TREE))
+
+$(PNR_DIR)/6_1_fill.odb: $(PNR_DIR)/5_3_repair.odb flow/fill.tcl $(ROUTE_DEPENDENCIES)
+	$(call run_stage,flow/fill.tcl,$<,$(AFTER_TREE))
+
+$(PNR_DIR)/6_final.odb: $(PNR_DIR)/6_1_fill.odb flow/final.tcl $(ROUTE_DEPENDENCIES)
+	$(call run_stage,flow/final.tcl,$<,$(AFTER_TREE))
+
+# The stream keeps the cells as instances of the kit's own layouts. The technology file
+# names its LEFs relative to the DEF's folder, or the vias are lost with only a warning.
+$(PNR_DIR)/6_final.gds: $(PNR_DIR)/6_final.odb
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(KLAYOUT_TECH_FILE) \
+	    --output $(PNR_DIR)/klayout.lyt --lef-files $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS) \
+	    --reference-dir $(PNR_DIR)
+	klayout -zz -rd design_name=$(DESIGN_NAME) -rd in_def=$(PNR_DIR)/6_final.def \
+	    -rd in_files="$(GDS_FILES)" -rd seal_file="" -rd layer_map="" -rd out_file=$@ \
+	    -rd tech_file=$(PNR_DIR)/klayout.lyt -r $(FLOW_HOME)/util/def2stream.py \
+	    2>&1 | tee $(PNR_DIR)/logs/6_gds.log
+
+cts: $(PNR_DIR)/4_1_cts.odb
+grt: $(PNR_DIR)/5_1_grt.odb
+route: $(PNR_DIR)/5_3_repair.odb
+final: $(PNR_DIR)/6_final.gds
 
 # Partition views for the top
 abstract: $(PNR_DIR)/$(LEVEL).lef

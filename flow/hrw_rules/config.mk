@@ -50,3 +50,22 @@ export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 0
 export SCAN_CHAINS = core_clk 4
 export SCAN_FIRST_CHAIN = 0
 export SCAN_BAND = 5.4
+
+# Clock tree
+# The tree aims under the kit's 60 ps clock slew at the slow corner, leaving room for routing.
+export CTS_MAX_SLEW = 50
+export CTS_MAX_SKEW = 25
+# Each RAM clock pin goes on the tree net whose slow-corner arrival is nearest the
+# flops' mean less this much (ps).
+export RAM_CLOCK_ADVANCE = 60
+
+# Repair after the clock tree, at both corners
+export SLEW_MARGIN = 10
+export CAP_MARGIN = 10
+export SETUP_SLACK_MARGIN = 40
+export HOLD_SLACK_MARGIN = 5
+# Shift paths from flop to flop need hold buffers on more than half of the flops.
+export HOLD_BUFFER_PERCENT = 50
+
+# Routing
+export ROUTING_LAYER_ADJUSTMENT = 0.25

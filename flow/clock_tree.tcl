@@ -1,0 +1,153 @@
+# Clock tree, RAM clocks and timing repair at both corners
+
+source $::env(FLOW_DIR)/load_corners.tcl
+source $::env(FLOW_DIR)/stage_summary.tcl
+estimate_parasitics -placement
+
+set block [ord::get_db_block]
+
+# RAM clock pins
+# They come off the clock before the tree is built, so the tree balances the flops alone.
+# Each RAM is then hung on a tree net that arrives early, so that the 50 ps hold of its
+# inputs is met mostly by skew rather than by buffers on every input.
+set ram_clocks {}
+set rams {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        continue
+    }
+    lappend rams [string map {\\ ""} [$inst getName]]
+    set pin [$inst findITerm clk]
+    lappend ram_clocks [list $pin [$pin getNet]]
+    $pin disconnect
+}
+
+# Tree
+clock_tree_synthesis -buf_list $::env(CTS_BUFFERS) -root_buf $::env(CTS_ROOT_BUFFER) {*}$::env(CTS_ARGS)
+
+estimate_parasitics -placement
+set_propagated_clock [all_clocks]
+
+# Mean arrival of the flops' clock pins at the slow corner
+proc flop_arrival {rams} {
+    set total 0.0
+    set count 0
+    foreach pin [all_registers -edge_triggered -clock_pins] {
+        if {[string map {\\ ""} [get_full_name [get_property $pin instance]]] in $rams} {
+            continue
+        }
+        set arrival [get_property $pin arrival_max_rise]
+        if {abs($arrival) > 1e6} {
+            continue
+        }
+        set total [expr {$total + $arrival}]
+        incr count
+    }
+    return [expr {$total / $count}]
+}
+
+# Net at the head of a chain of buffers
+proc source_net {net} {
+    while 1 {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+            return $net
+        }
+        set net [[$driver findITerm A] getNet]
+    }
+}
+
+# Buffered tree nets that drive further tree buffers, with their driver's location and
+# arrival. Nets behind a clock gate are left out, since a RAM there would lose clocks.
+proc trunk_nets {root} {
+    set found {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] ne "CLOCK"} {
+            continue
+        }
+        set driver ""
+        set drives_buffers 0
+        foreach iterm [$net getITerms] {
+            set master [[$iterm getInst] getMaster]
+            if {[$iterm isOutputSignal]} {
+                set driver $iterm
+            } elseif {[string match BUF* [$master getName]]} {
+                set drives_buffers 1
+            }
+        }
+        if {$driver eq "" || !$drives_buffers || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+            continue
+        }
+        if {[source_net $net] ne $root} {
+            continue
+        }
+        set pin [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]]
+        lassign [$driver getAvgXY] -> x y
+        lappend found [list $net $x $y [get_property $pin arrival_max_rise]]
+    }
+    return $found
+}
+
+set early_target [expr {[flop_arrival $rams] - $::env(RAM_CLOCK_ADVANCE)}]
+foreach entry $ram_clocks {
+    lassign $entry pin original
+    set trunks [trunk_nets [source_net $original]]
+    lassign [$pin getAvgXY] -> pin_x pin_y
+    set best ""
+    set best_cost 0
+    foreach trunk $trunks {
+        lassign $trunk net x y arrival
+        # One picosecond of arrival away from the target weighs as much as a micron of wire.
+        set distance [expr {[ord::dbu_to_microns [expr {abs($x - $pin_x) + abs($y - $pin_y)}]]}]
+        set cost [expr {abs($arrival - $early_target) + $distance}]
+        if {$best eq "" || $cost < $best_cost} {
+            set best $net
+            set best_cost $cost
+        }
+    }
+    if {$best eq ""} {
+        $pin connect $original
+    } else {
+        $pin connect $best
+    }
+    puts "RAM clock [[$pin getInst] getName] on [[$pin getNet] getName], target $early_target ps"
+}
+
+# Placement after the tree
+detailed_placement
+estimate_parasitics -placement
+
+read_constraints
+
+report_clock_skew -digits 1
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+
+# Repair
+# Shift paths get hold repair too, so scan_en is left free here.
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
+# The hold buffers (HB*) are barred by the platform's *xp* pattern, but give more delay
+# for their area than BUFx2 on the many short shift paths.
+unset_case_analysis [get_ports scan_en]
+unset_dont_use $::env(HOLD_BUFFERS)
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
+set_dont_use $::env(HOLD_BUFFERS)
+set_case_analysis 0 [get_ports scan_en]
+
+# Hold repair can also size an existing buffer down to a delay cell, which then may not
+# drive its load within the slew limit, so the limits are repaired once more.
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+
+detailed_placement
+check_placement -verbose
+
+estimate_parasitics -placement
+report_clock_skew -digits 1
+write_stage_summary 4_1_cts
+write_db $::env(STAGE_OUTPUT)
