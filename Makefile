@@ -89,7 +89,13 @@ lint:
 # Synthesis
 synth: $(NETLIST)
 
-$(NETLIST): $(RTL_FILES) $(SDC_FILE) tools/synth.tcl flow/$(LEVEL)/config.mk
+# The netlist follows the content of its inputs through this sum, which is rewritten only when it changes.
+$(SYN_DIR)/inputs.sum: $(RTL_FILES) $(SDC_FILE) tools/synth.tcl tools/tools.mk flow/platform.mk flow/$(LEVEL)/config.mk
+	@mkdir -p $(@D)
+	@sha256sum $^ > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(NETLIST): $(SYN_DIR)/inputs.sum
 	$(call synthesize,$(SYN_DIR),$(SYN_DIR)/synth.log)
 
 # Two rule lookups per lane, from a copy of the package, for the cell counts only
@@ -109,10 +115,18 @@ STAGE_DEPENDENCIES = flow/load.tcl flow/platform.mk flow/$(LEVEL)/config.mk $(SD
 # A level may replace a shared stage script with one of its own.
 stage_script = $(firstword $(wildcard flow/$(LEVEL)/$(1)) flow/$(1))
 
+# A stage whose inputs have the same content as at its last run is kept, whatever their dates, so a
+# fresh checkout or a switch of branch reruns only what really changed.
 define run_stage
 @mkdir -p $(PNR_DIR)/logs $(PNR_DIR)/reports
-STAGE_OUTPUT=$@ $(if $(2),STAGE_INPUT=$(2)) $(3) REPORTS_DIR=$(PNR_DIR)/reports \
-    $(PNR) $(1) 2>&1 | tee $(PNR_DIR)/logs/$(basename $(notdir $@)).log
+@if [ -f $@ ] && [ -f $@.inputs ] && sha256sum $^ | cmp -s - $@.inputs; then \
+  echo "$@: inputs unchanged, kept"; touch $@; \
+else \
+  echo "$(PNR) $(1) > $(PNR_DIR)/logs/$(basename $(notdir $@)).log"; \
+  STAGE_OUTPUT=$@ $(if $(2),STAGE_INPUT=$(2)) $(3) REPORTS_DIR=$(PNR_DIR)/reports \
+      $(PNR) $(1) 2>&1 | tee $(PNR_DIR)/logs/$(basename $(notdir $@)).log \
+  $(if $(filter $(BUILD_DIR)/%,$@),&& sha256sum $^ > $@.inputs); \
+fi
 endef
 
 $(PNR_DIR)/2_1_floorplan.odb: $(NETLIST) $(ADDITIONAL_LEFS) $(call stage_script,floorplan.tcl) $(STAGE_DEPENDENCIES)
