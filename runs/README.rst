@@ -143,3 +143,27 @@ before the named commit.
      -
      -
      - lane_gbps 203.5 (sign-off bench check)
+   * - lane-route-8
+     - before cd0e190
+     - hrw_lane
+     - GDS, sign-off of 13 groups, drc, lvs
+     - +52.2
+     - 0
+     - +3.6 (FF)
+     - none
+     - 0
+     - 44,671
+     - 21,426
+     - lane_route
+   * - rules-route-5
+     - before cd0e190
+     - hrw_rules
+     - global route (failed)
+     -
+     -
+     -
+     - 51% of the die
+     -
+     -
+     - 20,928
+     - lane_route
