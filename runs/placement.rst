@@ -1,6 +1,6 @@
-=============================
+==============================
 First placements of each level
-=============================
+==============================
 
 Every level was synthesized with its wide storage behind clock gates, then floorplanned, given its macros, pins,
 taps and power grid, swapped to scan flops, globally placed and stitched into chains. Timing is read at the slow
