@@ -191,10 +191,16 @@ switch $level {
         }
     }
     hrw_rules {
+        # A RAM against a side of the core faces the middle, where its bank's logic and the lane port bands are.
+        set flush [ord::microns_to_dbu 0.05]
         foreach macro $macros {
-            regexp {g_bank\\?\[([0-9]+)\\?\]} [$macro getName] -> bank
-            set wanted [expr {$bank % 2 ? "MY" : "R0"}]
-            check {[$macro getOrient] eq $wanted} "[$macro getName] is [$macro getOrient], bank $bank faces [expr {$bank % 2 ? "east" : "west"}]"
+            set box [$macro getBBox]
+            set facing_east [expr {[$macro getOrient] in {MY R180}}]
+            if {abs([$box xMin] - [$core xMin]) <= $flush} {
+                check {$facing_east} "[$macro getName] is [$macro getOrient] against the west side, its pins must face east"
+            } elseif {abs([$box xMax] - [$core xMax]) <= $flush} {
+                check {!$facing_east} "[$macro getName] is [$macro getOrient] against the east side, its pins must face west"
+            }
         }
     }
     hrw_top {

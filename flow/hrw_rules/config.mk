@@ -13,7 +13,7 @@ EQ_RESETS = rst_n
 EQ_CLOCKS = core_clk
 
 # Floorplan
-# The RAM column is 271 um tall, and two lanes with their channel stack to this height.
+# Two lanes with their channel stack to this height.
 export CORE_UTILIZATION = 55
 export PLACE_AREA_ALLOWANCE = 6
 export CORE_HEIGHT = 289.44
