@@ -153,3 +153,27 @@ Second review
      - medium
      - The alternation continues across messages.
      - ``+test=short_messages``
+
+Found in layout
+===============
+
+This change to the floorplan came after the reviews, from the first global route of the rule partition. It has not
+been through a review of its own yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-19
+     - With the rule partition's RAMs in one centre column, every response to the lanes and the table write bus
+       cross each cut between the north and south port bands beside the column: about 2,500 nets against about
+       2,000 tracks, and global routing fails at 55% utilization.
+     - high
+     - RAMs in bank rows at both ends, one string RAM inset in each port band and the middle rule RAMs on opposite
+       sides, so that no cut is blocked over more than 16.7 um.
+     - Global and detailed route of the rule partition (run rules-fp-9)

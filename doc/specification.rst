@@ -898,7 +898,7 @@ Channels between partitions are 8 um, within the 10 um limit.
      - The ingress and egress flops of the top, the steering unit and the crossover between the side's two lanes.
    * - north strip, 15 um
      - The AHB block, the counters, the table handshake and the clock entry.
-   * - centre column
+   * - middle
      - The rule partition.
 
 About 700 nets cross between the two lanes of a side (a 256-bit word stream with its TKEEP and TUSER, and the
@@ -918,14 +918,26 @@ Macros
 All fakeram pins are on the macro's left edge in M4. A RAM's pin edge faces the logic it talks to, with at least
 15 um of standard cells in front of it. In a west lane the two byte RAMs sit in the inner corners with their pins
 facing west, the rule port group is on the inner edge between them, and the descriptor RAM is on the south edge
-near the ingress pins. In the rule partition a centre column holds, from north to south, rule RAMs 0 and 1 side by
-side and back to back, the four string RAMs with their pins facing west and east in turn, and rule RAMs 2 and 3.
-Each bank pair is adjacent. The response crossbar and output registers for the two lanes of a side are in that
-side's strip of the partition, about 24 um wide.
+near the ingress pins.
 
-The column is 42 + 4 × 46.8 + 42 = 271.2 um of macros without gaps. With the core ring, halos and rows at both
-ends, the rule partition must be at least 285 um tall, and we take 290 um. Two lanes and one channel stack to the
-same height, so a lane is (290 - 8) / 2 = 141 um tall. The die is 15 + 290 = 305 um tall.
+The first floorplan of the rule partition held all eight RAMs in a centre column. It did not route: every response
+and the table write bus cross each horizontal cut between the north port band (lanes 0 and 2) and the south band
+(lanes 1 and 3), about 1,300 to 1,900 nets, and a column 33 um wide blocked M2 to M4 at every cut, leaving about
+2,000 tracks in two strips of 18 um for about 2,500 nets (run record "Lane to GDS, and the rule partition"). The
+RAMs are now arranged by bank rows instead:
+
+* at the north and south ends of the core, one bank row each, with the string RAM and the rule RAM against
+  opposite sides of the core and their pins facing a channel of 22 um between them;
+* in each lane port band, one string RAM inset from the sides, leaving strips of 19.5 um for the lane's request
+  and response registers on both sides;
+* in the middle band, rule RAMs 1 and 2 against opposite sides, so that at most 16.7 um of M2 to M4 is blocked
+  across any cut;
+* 0.48 um (ten M4 tracks) between RAMs stacked in one column, and the south RAMs flipped so that their read pins
+  face north.
+
+Every pin edge keeps at least 19.5 um of cells in front of it, and a RAM against a side of the core faces the
+middle. The rule partition keeps its core height of 289.4 um, which two lanes of 140.4 um and the channel between
+them match.
 
 Outlines
 --------

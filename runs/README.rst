@@ -167,3 +167,27 @@ before the named commit.
      -
      - 20,928
      - lane_route
+   * - rules-fp-9
+     - before 5019665
+     - hrw_rules
+     - detailed route
+     - +21.7
+     - 0
+     - +7.8
+     - none over raw capacity
+     - 0
+     -
+     - 20,928
+     - lane_route
+   * - rules-place-3
+     - 5019665
+     - hrw_rules
+     - global placement
+     - +2.2
+     - 0
+     -
+     -
+     -
+     - 15,730
+     - 20,928
+     - lane_route
