@@ -1,6 +1,6 @@
-=====================================
+===================================
 Lane to GDS, and the rule partition
-=====================================
+===================================
 
 Lane
 ====
@@ -66,5 +66,35 @@ before the clock tree, with a lower placement density and with no layer adjustme
 As a measurement only, a core at 45% utilization routes globally. Its sign-off failed routing (8 M4 markers at the
 pin edge of the mirrored string RAMs), slack (-10.8 ps into a string RAM's ``ce_in``), electrical (77 slew
 violations from a hold-repair fault in the flow, since fixed) and port skew (54.9 ps against 50 ps). Since 45%
-breaks the specification's 55%, the fix has to be a new floorplan of the rule partition: the RAM arrangement, the
-pin sides or the outline. That is open.
+breaks the specification's 55%, the fix had to be a new floorplan of the rule partition.
+
+The cause is the data flow: every response to the lanes and the table write bus cross each horizontal cut between
+the north port band (lanes 0 and 2) and the south band (lanes 1 and 3), about 1,300 to 1,900 nets, and the centre
+column blocked M2 to M4 over 33 um at every cut. The new floorplan puts the RAMs in bank rows at both ends with
+their pins facing a 22 um channel, one string RAM inset in each port band, and the middle rule RAMs against opposite
+sides, with ten M4 tracks between stacked RAMs and the south RAMs flipped to face north. Rejected on the way, each
+at least as congested at global route: rule RAMs on the centre line (14,301 edges over the adjusted capacity), a
+mirrored south row, rule RAMs meeting halfway, port-band RAMs moved east, and the old orientations kept (3,662
+edges, and setup -189 ps after routing).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Centre column (rules-route-5)
+     - Bank rows (rules-fp-9)
+   * - global route
+     - fails, about half the die over capacity
+     - passes, no edge over its raw capacity (879 over the adjusted one)
+   * - setup and hold after detailed routing
+     - not reached
+     - +21.7 ps, +7.8 ps
+   * - router markers
+     - not reached
+     - 0
+
+On commit 5019665 the placement reads WNS +2.2 ps at 54.90% utilization (rules-place-3). Fill, the final views,
+the GDS and the sign-off command have not been run on the new floorplan. The four north RAMs are hung on trunk nets
+far from them, so their clocks come late and their write inputs take long hold chains; the setup at routing rests on
+where the tree lands. The power grid lacks M4 to M5 vias along the pin edge of the two west rule RAMs, and IR drop
+was not measured.
