@@ -1,4 +1,4 @@
-# Stitched netlist without the scan outputs, which the reference leaves out too
+# A stage's netlist without the scan outputs, which the reference leaves out too, and without physical cells
 
 read_db $::env(STAGE_INPUT)
 set block [ord::get_db_block]
@@ -7,4 +7,4 @@ foreach bterm [$block getBTerms] {
         odb::dbBTerm_destroy $bterm
     }
 }
-write_verilog -remove_cells [list $::env(TAP_CELL_NAME)] $::env(EQ_NETLIST)
+write_verilog -remove_cells $::env(EQ_REMOVE_CELLS) $::env(EQ_NETLIST)
