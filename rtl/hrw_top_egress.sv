@@ -32,6 +32,7 @@ module hrw_top_egress import hrw_pkg::*; (
   /* verilator lint_off MULTIDRIVEN */
   logic [DEPTH-1:0][WORD_W-1:0] entry;
   /* verilator lint_on MULTIDRIVEN */
+  logic [2:0]                   marks;
   logic                         pop;
   logic                         push;
   logic [DEPTH-1:0]             kept;
@@ -89,7 +90,25 @@ module hrw_top_egress import hrw_pkg::*; (
     end
   end
 
-  assign {egr_tuser, egr_tlast, egr_tkeep, egr_tdata} = entry[0];
+  // The marks of entry 0 are reset, so the port's last, first and error outputs are known from reset
+  // on, like the lane's own. The gated entry clock may not run during reset, so they use core_clk.
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      marks <= '0;
+    end else if (write_here[0]) begin
+      marks <= {lane_tuser[OU_FIRST], lane_tuser[OU_ERROR], lane_tlast};
+    end else if (pop) begin
+      marks <= {entry[1][WORD_W-1 -: 2], entry[1][WORD_W-OUT_USER_W-1]};
+    end
+  end
+
+  always_comb begin
+    {egr_tuser, egr_tlast, egr_tkeep, egr_tdata} = entry[0];
+    egr_tuser[OU_FIRST] = marks[2];
+    egr_tuser[OU_ERROR] = marks[1];
+    egr_tlast = marks[0];
+  end
+
   assign egr_tvalid = full[0];
 
   // Messages out of the die, one cycle late, for the steering's outstanding counts
