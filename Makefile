@@ -4,12 +4,15 @@
 #   make place-hrw_lane      floorplan through global placement and scan stitching
 #   make final-hrw_lane      clock tree, routing, fill, and the final database, DEF and GDS
 #   make ci-flow             what CI runs on the lane
+#   make signoff             every level to GDS, signed off, with the project's own checks
 
 SHELL = /bin/bash
 .SHELLFLAGS = -eo pipefail -c
 .DELETE_ON_ERROR:
 
 include tools/tools.mk
+include tools/scan.mk
+include tools/reset.mk
 include flow/platform.mk
 
 LEVELS = hrw_lane hrw_rules hrw_top
@@ -22,11 +25,12 @@ MODEL_FILES = $(sort $(wildcard tb/models/*.sv))
 
 .PHONY: help
 help:
-	@sed -n '3,7p' Makefile
+	@sed -n '3,8p' Makefile
 
 # Levels
 # Each level target runs this Makefile again with LEVEL set, which brings in the level's settings.
-LEVEL_TARGETS = lint synth synth-rl2 place cts grt route final abstract report checks equivalence check-floorplan
+LEVEL_TARGETS = lint synth synth-rl2 place cts grt route final abstract report checks equivalence equivalence-final \
+    check-floorplan
 $(foreach target,$(LEVEL_TARGETS),$(addprefix $(target)-,$(LEVELS))):
 	$(MAKE) LEVEL=$(lastword $(subst -, ,$@)) $(patsubst %-$(lastword $(subst -, ,$@)),%,$@)
 
@@ -64,6 +68,11 @@ lint-rl2:
 	verilator --lint-only -Wno-fatal -Wno-lint -Wno-style --top-module hrw_top \
 	    $(RL2_LINT_DIR)/hrw_pkg.sv $(filter-out $(RTL_PACKAGE),$(RTL_FILES)) $(MODEL_FILES)
 
+# Every level to GDS, the sign-off command on each and the project's own checks, ending in one summary line
+.PHONY: signoff
+signoff:
+	scripts/signoff.sh
+
 # Everything CI runs, ending in one summary line
 .PHONY: ci
 ci:
@@ -80,7 +89,8 @@ SYNTH_LIB_FILES ?= $(LIB_FILES)
 export NETLIST
 export STAGE_NETLIST = $(PNR_DIR)/3_2_stitch.v
 
-.PHONY: lint synth synth-rl2 place cts grt route final abstract report checks equivalence check-floorplan check-floorplan-case
+.PHONY: lint synth synth-rl2 place cts grt route final abstract report checks equivalence equivalence-final \
+    check-floorplan check-floorplan-case
 
 # Lint
 lint:
@@ -110,7 +120,7 @@ synth-rl2:
 # Layout stages
 # Every stage reads the previous stage's database and writes its own, so a
 # changed script reruns the flow from its stage on.
-STAGE_DEPENDENCIES = flow/load.tcl flow/platform.mk flow/$(LEVEL)/config.mk $(SDC_FILE)
+STAGE_DEPENDENCIES = flow/load.tcl flow/platform.mk flow/$(LEVEL)/config.mk $(SDC_FILE) $(LEVEL_DEPENDENCIES)
 
 # A level may replace a shared stage script with one of its own.
 stage_script = $(firstword $(wildcard flow/$(LEVEL)/$(1)) flow/$(1))
@@ -182,32 +192,45 @@ $(PNR_DIR)/6_1_fill.odb: $(PNR_DIR)/5_3_repair.odb flow/fill.tcl $(ROUTE_DEPENDE
 $(PNR_DIR)/6_final.odb: $(PNR_DIR)/6_1_fill.odb flow/final.tcl $(ROUTE_DEPENDENCIES)
 	$(call run_stage,flow/final.tcl,$<,$(AFTER_TREE))
 
+# A result whose inputs have the same content as at its last run is kept, whatever their dates.
+# $(1): commands that make it
+define if_changed
+@if [ -f $@ ] && [ -f $@.inputs ] && sha256sum $^ | cmp -s - $@.inputs; then \
+  echo "$@: inputs unchanged, kept"; touch $@; \
+else \
+  $(1) && sha256sum $^ > $@.inputs; \
+fi
+endef
+
 # The stream keeps the cells as instances of the kit's own layouts. The technology file
 # names its LEFs relative to the DEF's folder, or the vias are lost with only a warning.
-$(PNR_DIR)/6_final.gds: $(PNR_DIR)/6_final.odb
-	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(KLAYOUT_TECH_FILE) \
+$(PNR_DIR)/6_final.gds: $(PNR_DIR)/6_final.odb $(ADDITIONAL_LEFS) $(GDS_FILES)
+	$(call if_changed,$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(KLAYOUT_TECH_FILE) \
 	    --output $(PNR_DIR)/klayout.lyt --lef-files $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS) \
-	    --reference-dir $(PNR_DIR)
+	    --reference-dir $(PNR_DIR) && \
 	klayout -zz -rd design_name=$(DESIGN_NAME) -rd in_def=$(PNR_DIR)/6_final.def \
 	    -rd in_files="$(GDS_FILES)" -rd seal_file="" -rd layer_map="" -rd out_file=$@ \
 	    -rd tech_file=$(PNR_DIR)/klayout.lyt -r $(FLOW_HOME)/util/def2stream.py \
-	    2>&1 | tee $(PNR_DIR)/logs/6_gds.log
+	    2>&1 | tee $(PNR_DIR)/logs/6_gds.log)
 
 cts: $(PNR_DIR)/4_1_cts.odb
 grt: $(PNR_DIR)/5_1_grt.odb
 route: $(PNR_DIR)/5_3_repair.odb
 final: $(PNR_DIR)/6_final.gds
 
-# Partition views for the top
+# Partition views for the top, from the routed partition
 abstract: $(PNR_DIR)/$(LEVEL).lef
 
 # The timing models are written without the port drivers, which would otherwise be counted
 # into every arc, the clock port's too, and each corner in a session of its own.
-$(PNR_DIR)/$(LEVEL).lef: $(PNR_DIR)/3_2_stitch.odb flow/abstract.tcl
-	grep -v '^set_driving_cell' $(SDC_FILE) > $(PNR_DIR)/views.sdc
-	$(call run_stage,flow/abstract.tcl,$<,SDC_FILE=$(PNR_DIR)/views.sdc ABSTRACT_LEF=$@ ABSTRACT_LIB=$(PNR_DIR)/$(LEVEL)_slow.lib)
-	$(call run_stage,flow/abstract.tcl,$<,SDC_FILE=$(PNR_DIR)/views.sdc LIB_FILES="$(BC_LIB_FILES) $(MACRO_LIBS)" ABSTRACT_LIB=$(PNR_DIR)/$(LEVEL)_fast.lib)
-	$(call run_stage,flow/abstract.tcl,$<,SDC_FILE=$(PNR_DIR)/views.sdc LIB_FILES="$(TC_LIB_FILES) $(MACRO_LIBS)" ABSTRACT_LIB=$(PNR_DIR)/$(LEVEL)_typical.lib)
+abstract_view = STAGE_INPUT=$(PNR_DIR)/6_final.odb SDC_FILE=$(PNR_DIR)/views.sdc \
+    ABSTRACT_SPEF=$(PNR_DIR)/6_final.spef $(2) ABSTRACT_LIB=$(PNR_DIR)/$(LEVEL)_$(1).lib \
+    $(PNR) flow/abstract.tcl > $(PNR_DIR)/logs/abstract_$(1).log 2>&1
+$(PNR_DIR)/$(LEVEL).lef: $(PNR_DIR)/6_final.gds $(PNR_DIR)/6_final.odb flow/abstract.tcl flow/load.tcl $(SDC_FILE)
+	$(call if_changed,grep -v '^set_driving_cell' $(SDC_FILE) > $(PNR_DIR)/views.sdc && \
+	    $(call abstract_view,slow,ABSTRACT_LEF=$@) && \
+	    $(call abstract_view,fast,LIB_FILES="$(BC_LIB_FILES) $(MACRO_LIBS)") && \
+	    $(call abstract_view,typical,LIB_FILES="$(TC_LIB_FILES) $(MACRO_LIBS)"))
 
 # The top asks each partition's own run for its views, which rebuilds them only when stale.
 $(BUILD_DIR)/pnr/%.lef: FORCE
@@ -237,9 +260,19 @@ check-floorplan-case:
 	grep "FAIL:" $(BUILD_DIR)/pnr/cases/bad_lane.log
 	grep -q "^hrw_lane: [1-9][0-9]* failed" $(BUILD_DIR)/pnr/cases/bad_lane.log
 
+# Equivalence of a stage's netlist with the RTL, scan outputs and physical cells taken off
+# $(1): stage
+define stage_equivalence
+@mkdir -p $(PNR_DIR)/equivalence/$(1)
+STAGE_INPUT=$(PNR_DIR)/$(1).odb EQ_NETLIST=$(PNR_DIR)/$(1).eq.v EQ_REMOVE_CELLS="$(TAP_CELL_NAME) $(FILL_CELLS)" \
+    $(PNR) tools/eq_netlist.tcl > $(PNR_DIR)/logs/eq_netlist_$(1).log 2>&1
+$(call equivalence,$(realpath $(PNR_DIR))/equivalence/$(1),$(PNR_DIR)/$(1).eq.v)
+endef
+
 equivalence: $(PNR_DIR)/3_2_stitch.odb
-	@mkdir -p $(PNR_DIR)/equivalence
-	STAGE_INPUT=$< EQ_NETLIST=$(PNR_DIR)/3_2_stitch.eq.v $(PNR) tools/eq_netlist.tcl > $(PNR_DIR)/logs/eq_netlist.log 2>&1
-	$(call equivalence,$(realpath $(PNR_DIR))/equivalence,$(PNR_DIR)/3_2_stitch.eq.v)
+	$(call stage_equivalence,3_2_stitch)
+
+equivalence-final: $(PNR_DIR)/6_final.odb
+	$(call stage_equivalence,6_final)
 
 endif

@@ -1,7 +1,12 @@
-# Views of a placed partition for the top: LEF abstract and a timing model of one corner
+# Views of a routed partition for the top: LEF abstract and a timing model of one corner
 
+# The model is written with the built tree and the extracted wires, so that its arcs and
+# clock tree paths carry the partition's own insertion delay.
+set ::clock_tree_built 1
 source $::env(FLOW_DIR)/load.tcl
-estimate_parasitics -placement
+read_spef $::env(ABSTRACT_SPEF)
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
 
 # Every layer that the partition uses is blocked whole, so the top routes only above it.
 if {[info exists ::env(ABSTRACT_LEF)]} {

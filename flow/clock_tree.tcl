@@ -16,8 +16,12 @@ foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} {
         continue
     }
-    lappend rams [string map {\\ ""} [$inst getName]]
+    # A partition's clock pin stays on the tree, which balances it by its insertion delay.
     set pin [$inst findITerm clk]
+    if {$pin eq "NULL"} {
+        continue
+    }
+    lappend rams [string map {\\ ""} [$inst getName]]
     lappend ram_clocks [list $pin [$pin getNet]]
     $pin disconnect
 }

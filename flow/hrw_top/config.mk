@@ -5,6 +5,9 @@ PARTITIONS = hrw_lane hrw_rules
 PARTITION_VIEWS = $(foreach partition,$(PARTITIONS),$(BUILD_DIR)/pnr/$(partition)/$(partition))
 export ADDITIONAL_LEFS = $(addsuffix .lef,$(PARTITION_VIEWS))
 export LIB_FILES = $(WC_LIB_FILES) $(addsuffix _slow.lib,$(PARTITION_VIEWS))
+export FAST_LIB_FILES = $(BC_LIB_FILES) $(addsuffix _fast.lib,$(PARTITION_VIEWS))
+# A partition's new views redo the top's stages.
+LEVEL_DEPENDENCIES = $(addsuffix _slow.lib,$(PARTITION_VIEWS)) $(addsuffix _fast.lib,$(PARTITION_VIEWS))
 export SDC_FILE = constraints/hrw_top.func.sdc
 
 # Synthesis and equivalence
@@ -53,3 +56,26 @@ export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 0
 export SCAN_CHAINS = core_clk 2 hclk 1
 export SCAN_FIRST_CHAIN = 20
 export SCAN_BAND = 5.4
+
+# Clock tree
+# The partitions' clock pins are sinks with their own insertion delay, which the tree balances
+# against the top's flops.
+export CTS_MAX_SLEW = 50
+export CTS_MAX_SKEW = 25
+export RAM_CLOCK_ADVANCE = 0
+
+# Repair after the clock tree, at both corners
+# Hold inside a partition reads a few ps worse in flat timing than in its own run, and the
+# top's paths into the partitions meet the views' hold arcs, so the top keeps more hold margin.
+export SLEW_MARGIN = 10
+export CAP_MARGIN = 10
+export SETUP_SLACK_MARGIN = 40
+export HOLD_SLACK_MARGIN = 10
+export HOLD_BUFFER_PERCENT = 50
+
+# Routing
+export ROUTING_LAYER_ADJUSTMENT = 0.25
+
+# Stream
+# The partitions' own layouts are merged into the top's GDS.
+GDS_FILES += $(foreach partition,$(PARTITIONS),$(BUILD_DIR)/pnr/$(partition)/6_final.gds)
