@@ -10,6 +10,9 @@ PNR = laypnr -no_init -no_splash -threads $(THREADS) -exit
 # clock pins and the skew that the tree may spend on timing
 export CTS_ARGS = -max_slew $(CTS_MAX_SLEW) -max_skew $(CTS_MAX_SKEW)
 
+# Repair on the routed layout, in the layout tool's own command
+export ROUTED_REPAIR_HOOK = $(CURDIR)/tools/routed_repair.tcl
+
 # Synthesis of one level: tools/synth.tcl with the level's settings in the environment
 # $(1): results folder, $(2): log file
 define synthesize
