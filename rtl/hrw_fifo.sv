@@ -22,7 +22,7 @@ module hrw_fifo #(
 
   // Each entry is written on its own gated clock.
   /* verilator lint_off MULTIDRIVEN */
-  logic [WIDTH-1:0] entries [DEPTH];
+  logic [DEPTH-1:0][WIDTH-1:0] entries;
   /* verilator lint_on MULTIDRIVEN */
   logic [POINTER_W-1:0] write_pointer;
   logic [POINTER_W-1:0] read_pointer;

@@ -115,7 +115,7 @@ module hrw_lane_fetch import hrw_pkg::*; (
   // descriptor queue in front of the lookup issue
   // Each entry is written on its own gated clock.
   /* verilator lint_off MULTIDRIVEN */
-  logic [QUEUE_W-1:0] queue_entries [QUEUE_DEPTH];
+  logic [QUEUE_DEPTH-1:0][QUEUE_W-1:0] queue_entries;
   /* verilator lint_on MULTIDRIVEN */
   logic [1:0] queue_write;
   logic [1:0] queue_read;
