@@ -19,6 +19,9 @@ LEVELS = hrw_lane hrw_rules hrw_top
 BUILD_DIR = build
 export FLOW_DIR = $(CURDIR)/flow
 
+# The project's own checks of the finished levels
+include scripts/checks.mk
+
 RTL_PACKAGE = rtl/hrw_pkg.sv
 RTL_FILES = $(RTL_PACKAGE) $(filter-out $(RTL_PACKAGE),$(sort $(wildcard rtl/*.sv)))
 MODEL_FILES = $(sort $(wildcard tb/models/*.sv))
@@ -29,7 +32,7 @@ help:
 
 # Levels
 # Each level target runs this Makefile again with LEVEL set, which brings in the level's settings.
-LEVEL_TARGETS = lint synth synth-rl2 place cts grt route final abstract report checks equivalence equivalence-final \
+LEVEL_TARGETS = lint synth synth-rl2 place cts grt route eco final abstract report checks equivalence equivalence-final \
     check-floorplan
 $(foreach target,$(LEVEL_TARGETS),$(addprefix $(target)-,$(LEVELS))):
 	$(MAKE) LEVEL=$(lastword $(subst -, ,$@)) $(patsubst %-$(lastword $(subst -, ,$@)),%,$@)
@@ -89,7 +92,7 @@ SYNTH_LIB_FILES ?= $(LIB_FILES)
 export NETLIST
 export STAGE_NETLIST = $(PNR_DIR)/3_2_stitch.v
 
-.PHONY: lint synth synth-rl2 place cts grt route final abstract report checks equivalence equivalence-final \
+.PHONY: lint synth synth-rl2 place cts grt route eco final abstract report checks equivalence equivalence-final \
     check-floorplan check-floorplan-case
 
 # Lint
@@ -186,7 +189,10 @@ $(PNR_DIR)/5_2_route.odb: $(PNR_DIR)/5_1_grt.odb flow/detail_route.tcl $(ROUTE_D
 $(PNR_DIR)/5_3_repair.odb: $(PNR_DIR)/5_2_route.odb flow/route_repair.tcl $(ROUTE_DEPENDENCIES)
 	$(call run_stage,flow/route_repair.tcl,$<,$(AFTER_TREE))
 
-$(PNR_DIR)/6_1_fill.odb: $(PNR_DIR)/5_3_repair.odb flow/fill.tcl $(ROUTE_DEPENDENCIES)
+$(PNR_DIR)/5_4_eco.odb: $(PNR_DIR)/5_3_repair.odb flow/eco.tcl tools/routed_repair.tcl $(ROUTE_DEPENDENCIES)
+	$(call run_stage,flow/eco.tcl,$<,$(AFTER_TREE))
+
+$(PNR_DIR)/6_1_fill.odb: $(PNR_DIR)/5_4_eco.odb flow/fill.tcl $(ROUTE_DEPENDENCIES)
 	$(call run_stage,flow/fill.tcl,$<,$(AFTER_TREE))
 
 $(PNR_DIR)/6_final.odb: $(PNR_DIR)/6_1_fill.odb flow/final.tcl $(ROUTE_DEPENDENCIES)
@@ -216,6 +222,7 @@ $(PNR_DIR)/6_final.gds: $(PNR_DIR)/6_final.odb $(ADDITIONAL_LEFS) $(GDS_FILES)
 cts: $(PNR_DIR)/4_1_cts.odb
 grt: $(PNR_DIR)/5_1_grt.odb
 route: $(PNR_DIR)/5_3_repair.odb
+eco: $(PNR_DIR)/5_4_eco.odb
 final: $(PNR_DIR)/6_final.gds
 
 # Partition views for the top, from the routed partition

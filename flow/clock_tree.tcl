@@ -122,6 +122,63 @@ foreach entry $ram_clocks {
     puts "RAM clock [[$pin getInst] getName] on [[$pin getNet] getName], target $early_target ps"
 }
 
+# Clock root delay
+# In the test modes every clock comes from one tester clock, so paths between two clocks see the
+# difference of their trees as skew. A clock named in CLOCK_ROOT_DELAY (clock and reference) gets
+# buffers ahead of its tree until its registers' mean arrival meets the reference clock's.
+proc clock_mean_arrival {clock} {
+    set total 0.0
+    set count 0
+    foreach pin [all_registers -clock $clock -edge_triggered -clock_pins] {
+        set arrival [get_property $pin arrival_max_rise]
+        if {abs($arrival) > 1e6} {
+            continue
+        }
+        set total [expr {$total + $arrival}]
+        incr count
+    }
+    return [expr {$total / $count}]
+}
+
+proc add_root_delay {clock index cell} {
+    set block [ord::get_db_block]
+    set bterm [$block findBTerm $clock]
+    set root [$bterm getNet]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $cell] ${clock}_root_delay_$index]
+    set net [odb::dbNet_create $block ${clock}_root_delay_net_$index]
+    $net setSigType CLOCK
+    foreach iterm [$root getITerms] {
+        if {[$iterm isInputSignal]} {
+            $iterm disconnect
+            $iterm connect $net
+        }
+    }
+    [$buffer findITerm A] connect $root
+    [$buffer findITerm Y] connect $net
+    lassign [$bterm getFirstPinLocation] found x y
+    $buffer setLocation $x [expr {$y - 2 * [[$buffer getMaster] getHeight]}]
+    $buffer setPlacementStatus PLACED
+}
+
+if {[info exists ::env(CLOCK_ROOT_DELAY)]} {
+    lassign $::env(CLOCK_ROOT_DELAY) clock reference
+    set_propagated_clock [all_clocks]
+    set step 0.0
+    for {set index 0} {$index < $::env(CLOCK_ROOT_DELAY_LIMIT)} {incr index} {
+        estimate_parasitics -placement
+        set gap [expr {[clock_mean_arrival $reference] - [clock_mean_arrival $clock]}]
+        puts "Clock $clock: [format %.1f $gap] ps before $reference after $index root buffers"
+        if {$gap < $step / 2} {
+            break
+        }
+        add_root_delay $clock $index $::env(CLOCK_ROOT_DELAY_CELL)
+        if {$index == 0} {
+            estimate_parasitics -placement
+            set step [expr {$gap - ([clock_mean_arrival $reference] - [clock_mean_arrival $clock])}]
+        }
+    }
+}
+
 # Placement after the tree
 detailed_placement
 estimate_parasitics -placement

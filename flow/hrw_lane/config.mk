@@ -67,3 +67,7 @@ export HOLD_BUFFER_PERCENT = 50
 
 # Routing
 export ROUTING_LAYER_ADJUSTMENT = 0.25
+
+# Repair on the routed layout
+export ECO_SETUP_MARGIN = 5
+export ECO_HOLD_MARGIN = 5

@@ -63,6 +63,11 @@ export SCAN_BAND = 5.4
 export CTS_MAX_SLEW = 50
 export CTS_MAX_SKEW = 25
 export RAM_CLOCK_ADVANCE = 0
+# hclk's tree is short, and the test modes clock hclk and core_clk from one tester clock, so hclk is
+# delayed at its root until its registers' mean arrival meets core_clk's.
+export CLOCK_ROOT_DELAY = hclk core_clk
+export CLOCK_ROOT_DELAY_CELL = BUFx4_ASAP7_75t_L
+export CLOCK_ROOT_DELAY_LIMIT = 60
 
 # Repair after the clock tree, at both corners
 # Hold inside a partition reads a few ps worse in flat timing than in its own run, and the
@@ -79,3 +84,7 @@ export ROUTING_LAYER_ADJUSTMENT = 0.25
 # Stream
 # The partitions' own layouts are merged into the top's GDS.
 GDS_FILES += $(foreach partition,$(PARTITIONS),$(BUILD_DIR)/pnr/$(partition)/6_final.gds)
+
+# Repair on the routed layout
+export ECO_SETUP_MARGIN = 5
+export ECO_HOLD_MARGIN = 5
