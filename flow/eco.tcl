@@ -8,8 +8,12 @@ read_constraints
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
-# Shift paths get hold repair too, so scan_en is left free, and the delay cells may serve.
-unset_case_analysis [get_ports scan_en]
+# Functional paths first, with scan_en held at 0 as in the functional mode.
+source $::env(ROUTED_REPAIR_HOOK)
+
+# Then the shift paths, with scan_en held at 1, for hold, where the delay cells serve. Left free, scan_en
+# would be timed as data into every scan flop, and its setup would govern every round.
+set_case_analysis 1 [get_ports scan_en]
 unset_dont_use $::env(HOLD_BUFFERS)
 source $::env(ROUTED_REPAIR_HOOK)
 set_dont_use $::env(HOLD_BUFFERS)
