@@ -32,7 +32,7 @@ help:
 
 # Levels
 # Each level target runs this Makefile again with LEVEL set, which brings in the level's settings.
-LEVEL_TARGETS = lint synth synth-rl2 place cts grt route eco final abstract report checks equivalence equivalence-final \
+LEVEL_TARGETS = lint synth synth-rl2 place cts grt route eco final picture abstract report checks equivalence equivalence-final \
     check-floorplan
 $(foreach target,$(LEVEL_TARGETS),$(addprefix $(target)-,$(LEVELS))):
 	$(MAKE) LEVEL=$(lastword $(subst -, ,$@)) $(patsubst %-$(lastword $(subst -, ,$@)),%,$@)
@@ -92,7 +92,7 @@ SYNTH_LIB_FILES ?= $(LIB_FILES)
 export NETLIST
 export STAGE_NETLIST = $(PNR_DIR)/3_2_stitch.v
 
-.PHONY: lint synth synth-rl2 place cts grt route eco final abstract report checks equivalence equivalence-final \
+.PHONY: lint synth synth-rl2 place cts grt route eco final picture abstract report checks equivalence equivalence-final \
     check-floorplan check-floorplan-case
 
 # Lint
@@ -219,11 +219,16 @@ $(PNR_DIR)/6_final.gds: $(PNR_DIR)/6_final.odb $(ADDITIONAL_LEFS) $(GDS_FILES)
 	    -rd tech_file=$(PNR_DIR)/klayout.lyt -r $(FLOW_HOME)/util/def2stream.py \
 	    2>&1 | tee $(PNR_DIR)/logs/6_gds.log)
 
+# Picture of the finished layout
+$(PNR_DIR)/6_final.png: $(PNR_DIR)/6_final.def scripts/layout_picture.py
+	$(PYTHON_EXE) scripts/layout_picture.py $< $@ $(SC_LEF) $(ADDITIONAL_LEFS)
+
 cts: $(PNR_DIR)/4_1_cts.odb
 grt: $(PNR_DIR)/5_1_grt.odb
 route: $(PNR_DIR)/5_3_repair.odb
 eco: $(PNR_DIR)/5_4_eco.odb
 final: $(PNR_DIR)/6_final.gds
+picture: $(PNR_DIR)/6_final.png
 
 # Partition views for the top, from the routed partition
 abstract: $(PNR_DIR)/$(LEVEL).lef
@@ -239,9 +244,10 @@ $(PNR_DIR)/$(LEVEL).lef: $(PNR_DIR)/6_final.gds $(PNR_DIR)/6_final.odb flow/abst
 	    $(call abstract_view,fast,LIB_FILES="$(BC_LIB_FILES) $(MACRO_LIBS)") && \
 	    $(call abstract_view,typical,LIB_FILES="$(TC_LIB_FILES) $(MACRO_LIBS)"))
 
-# The top asks each partition's own run for its views, which rebuilds them only when stale.
+# The top asks each partition's own run for its views, which rebuilds them only when stale. The
+# partition must not inherit the top's root delay.
 $(BUILD_DIR)/pnr/%.lef: FORCE
-	$(MAKE) LEVEL=$(notdir $*) abstract
+	env -u CLOCK_ROOT_DELAY $(MAKE) LEVEL=$(notdir $*) abstract
 
 $(BUILD_DIR)/pnr/%_slow.lib: $(BUILD_DIR)/pnr/%.lef
 	@test -f $@
