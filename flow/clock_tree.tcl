@@ -115,7 +115,26 @@ foreach entry $ram_clocks {
         }
     }
     if {$best eq ""} {
-        $pin connect $original
+        set best $original
+    }
+    # A level that sets RAM_CLOCK_BUFFER drives each RAM's clock through a buffer of its own at the
+    # trunk's driver, so that the wire to the RAM and its clock pin do not load the trunk and delay
+    # the registers below it.
+    if {[info exists ::env(RAM_CLOCK_BUFFER)]} {
+        set ram_name [[$pin getInst] getName]
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(RAM_CLOCK_BUFFER)] ram_clock_buffer_$ram_name]
+        set ram_net [odb::dbNet_create $block ram_clock_net_$ram_name]
+        $ram_net setSigType CLOCK
+        [$buffer findITerm A] connect $best
+        [$buffer findITerm Y] connect $ram_net
+        foreach iterm [$best getITerms] {
+            if {[$iterm isOutputSignal]} {
+                lassign [$iterm getAvgXY] -> driver_x driver_y
+            }
+        }
+        $buffer setLocation $driver_x $driver_y
+        $buffer setPlacementStatus PLACED
+        $pin connect $ram_net
     } else {
         $pin connect $best
     }

@@ -58,6 +58,9 @@ export CTS_MAX_SKEW = 25
 # Each RAM clock pin goes on the tree net whose slow-corner arrival is nearest the
 # flops' mean less this much (ps).
 export RAM_CLOCK_ADVANCE = 60
+# Eight RAMs hung straight on the trunk loaded a level-3 net with 113 fF, and the registers below it,
+# the response registers at the lane ports among them, came 80 ps late (port skew 58 ps at sign-off).
+export RAM_CLOCK_BUFFER = BUFx8_ASAP7_75t_L
 
 # Repair after the clock tree, at both corners
 export SLEW_MARGIN = 10
