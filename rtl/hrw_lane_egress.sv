@@ -48,7 +48,7 @@ module hrw_lane_egress import hrw_pkg::*; #(
   entry_t emit_entry;
   // Each entry is written on its own gated clock.
   /* verilator lint_off MULTIDRIVEN */
-  entry_t entries [DEPTH];
+  entry_t [DEPTH-1:0] entries;
   /* verilator lint_on MULTIDRIVEN */
   entry_t source;
   logic [POINTER_W-1:0] write_pointer;

@@ -42,18 +42,24 @@ step model make model-check
 step lint make lint-hrw_top
 step lint_two_lookups make lint-rl2
 
-# Design rules, bench and mutants at every level
+# Design rules, bench, coverage and mutants at every level (coverage since the RTL freeze)
 for level in hrw_top hrw_lane hrw_rules; do
-  signoff_step "bench_${level}" run "signoff/${level}.toml" --only lock,design,bench,mutants -j 8 --out "build/signoff/ci_${level}"
+  signoff_step "bench_${level}" run "signoff/${level}.toml" --only lock,design,bench,coverage,mutants -j 8 \
+    --out "build/signoff/ci_${level}"
 done
 
 # The same runs in four-state simulation
 step bench_four_state make bench-poppy
 
+# No control output unknown after reset, at every level, and the check failing on a lane without one reset
+step reset_unknown make reset-x
+step reset_unknown_case make reset-x-case
+
 # Synthesis of every level, the lane placed and proved equal to its RTL
 step synth_rules make synth-hrw_rules
 step synth_top make synth-hrw_top
 step flow_lane make ci-flow
+step physical_checks_case make physical-checks-case
 
 # Constraints and taps before routing at every level
 signoff_step early_lane run signoff/hrw_lane.toml --early build/pnr/hrw_lane/3_2_stitch.def -j 8
