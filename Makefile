@@ -192,12 +192,16 @@ $(PNR_DIR)/5_3_repair.odb: $(PNR_DIR)/5_2_route.odb flow/route_repair.tcl $(ROUT
 $(PNR_DIR)/5_4_eco.odb: $(PNR_DIR)/5_3_repair.odb flow/eco.tcl tools/routed_repair.tcl $(ROUTE_DEPENDENCIES)
 	$(call run_stage,flow/eco.tcl,$<,$(AFTER_TREE))
 
-# A level with paths between clocks repairs their hold once more with its test-mode constraints.
-$(PNR_DIR)/5_5_test_hold.odb: $(PNR_DIR)/5_4_eco.odb flow/test_hold.tcl tools/routed_repair.tcl $(TEST_HOLD_SDC) \
-    $(ROUTE_DEPENDENCIES)
-	$(call run_stage,flow/test_hold.tcl,$<,$(AFTER_TREE) TEST_HOLD_SDC=$(TEST_HOLD_SDC))
+# A level with paths between clocks repairs their hold once more with its test-mode constraints, at the
+# slow corner and then at the fast one, each in a session of its own.
+TEST_HOLD_DEPENDENCIES = flow/test_hold.tcl tools/routed_repair.tcl $(TEST_HOLD_SDC) $(ROUTE_DEPENDENCIES)
+$(PNR_DIR)/5_5_test_hold_slow.odb: $(PNR_DIR)/5_4_eco.odb $(TEST_HOLD_DEPENDENCIES)
+	$(call run_stage,flow/test_hold.tcl,$<,$(AFTER_TREE) TEST_HOLD_SDC=$(TEST_HOLD_SDC) TEST_HOLD_LIB_FILES="$(LIB_FILES)")
 
-FILL_INPUT = $(if $(TEST_HOLD_SDC),$(PNR_DIR)/5_5_test_hold.odb,$(PNR_DIR)/5_4_eco.odb)
+$(PNR_DIR)/5_6_test_hold_fast.odb: $(PNR_DIR)/5_5_test_hold_slow.odb $(TEST_HOLD_DEPENDENCIES)
+	$(call run_stage,flow/test_hold.tcl,$<,$(AFTER_TREE) TEST_HOLD_SDC=$(TEST_HOLD_SDC) TEST_HOLD_LIB_FILES="$(FAST_LIB_FILES)")
+
+FILL_INPUT = $(if $(TEST_HOLD_SDC),$(PNR_DIR)/5_6_test_hold_fast.odb,$(PNR_DIR)/5_4_eco.odb)
 $(PNR_DIR)/6_1_fill.odb: $(FILL_INPUT) flow/fill.tcl $(ROUTE_DEPENDENCIES)
 	$(call run_stage,flow/fill.tcl,$<,$(AFTER_TREE))
 

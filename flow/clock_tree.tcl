@@ -143,12 +143,24 @@ foreach entry $ram_clocks {
 
 # Clock root delay
 # In the test modes every clock comes from one tester clock, so paths between two clocks see the
-# difference of their trees as skew. A clock named in CLOCK_ROOT_DELAY (clock and reference) gets
-# buffers ahead of its tree until its registers' mean arrival meets the reference clock's.
-proc clock_mean_arrival {clock} {
+# difference of their trees as skew. A clock named in CLOCK_ROOT_DELAY (clock, reference clock and
+# the patterns of the reference clock's registers that meet it) gets buffers ahead of its tree until
+# its registers' mean arrival meets theirs.
+proc clock_mean_arrival {clock {patterns *}} {
     set total 0.0
     set count 0
     foreach pin [all_registers -clock $clock -edge_triggered -clock_pins] {
+        set name [get_full_name [get_property $pin instance]]
+        set matched 0
+        foreach pattern $patterns {
+            if {[string match $pattern $name]} {
+                set matched 1
+                break
+            }
+        }
+        if {!$matched} {
+            continue
+        }
         set arrival [get_property $pin arrival_max_rise]
         if {abs($arrival) > 1e6} {
             continue
@@ -180,12 +192,13 @@ proc add_root_delay {clock index cell} {
 }
 
 if {[info exists ::env(CLOCK_ROOT_DELAY)]} {
-    lassign $::env(CLOCK_ROOT_DELAY) clock reference
+    lassign $::env(CLOCK_ROOT_DELAY) clock reference patterns
+    set patterns [expr {$patterns eq "" ? "*" : [split $patterns ,]}]
     set_propagated_clock [all_clocks]
     set step 0.0
     for {set index 0} {$index < $::env(CLOCK_ROOT_DELAY_LIMIT)} {incr index} {
         estimate_parasitics -placement
-        set gap [expr {[clock_mean_arrival $reference] - [clock_mean_arrival $clock]}]
+        set gap [expr {[clock_mean_arrival $reference $patterns] - [clock_mean_arrival $clock]}]
         puts "Clock $clock: [format %.1f $gap] ps before $reference after $index root buffers"
         if {$gap < $step / 2} {
             break
@@ -193,7 +206,7 @@ if {[info exists ::env(CLOCK_ROOT_DELAY)]} {
         add_root_delay $clock $index $::env(CLOCK_ROOT_DELAY_CELL)
         if {$index == 0} {
             estimate_parasitics -placement
-            set step [expr {$gap - ([clock_mean_arrival $reference] - [clock_mean_arrival $clock])}]
+            set step [expr {$gap - ([clock_mean_arrival $reference $patterns] - [clock_mean_arrival $clock])}]
         }
     }
 }

@@ -64,8 +64,10 @@ export CTS_MAX_SLEW = 50
 export CTS_MAX_SKEW = 25
 export RAM_CLOCK_ADVANCE = 0
 # hclk's tree is short, and the test modes clock hclk and core_clk from one tester clock, so hclk is
-# delayed at its root until its registers' mean arrival meets core_clk's.
-export CLOCK_ROOT_DELAY = hclk core_clk
+# delayed at its root until its registers' mean arrival meets that of the core_clk registers of the
+# two handshake words, which hold nearly every path between the clocks. Matched to the mean of all
+# core_clk registers, hclk came 156 ps after those, and capture hold missed by 101 ps.
+export CLOCK_ROOT_DELAY = hclk core_clk u_cdc_table.*,u_cdc_access.*
 export CLOCK_ROOT_DELAY_CELL = BUFx4_ASAP7_75t_L
 export CLOCK_ROOT_DELAY_LIMIT = 60
 
