@@ -22,6 +22,9 @@ set_propagated_clock [all_clocks]
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
+# Sign-off read six capture-mode hold ends 0.4 ps short at the fast corner after this stage had aimed
+# at 5 ps, so the test modes keep 10 ps.
+set ::env(ECO_HOLD_MARGIN) 10
 unset_dont_use $::env(HOLD_BUFFERS)
 source $::env(ROUTED_REPAIR_HOOK)
 set_dont_use $::env(HOLD_BUFFERS)
