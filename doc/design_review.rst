@@ -92,7 +92,8 @@ First review
      - high
      - Side strips of about 22 um, and the second lane of each side mirrored so that the ingress pin groups
        face each other.
-     - Global route of the top, no overflow in the side strips (not run yet: the top is placed only)
+     - Global route of the top (run top-route-5): no gcell of the west strip and four of the east strip over
+       their adjusted capacity, by one track at most, none over the raw capacity; detailed route clean
    * - DR-12
      - A size rule on synthesized cells picks two lookups per lane, which places about 160,000 cells and fills
        78% of the rule partition with RAMs.
@@ -158,7 +159,7 @@ Found in layout
 ===============
 
 This change to the floorplan came after the reviews, from the first global route of the rule partition. It has not
-been through a review of its own yet.
+been through a review of its own, but the rule partition on this floorplan has passed sign-off whole.
 
 .. list-table::
    :header-rows: 1
@@ -176,4 +177,5 @@ been through a review of its own yet.
      - high
      - RAMs in bank rows at both ends, one string RAM inset in each port band and the middle rule RAMs on opposite
        sides, so that no cut is blocked over more than 16.7 um.
-     - Global and detailed route of the rule partition (run rules-fp-9)
+     - Global and detailed route of the rule partition (run rules-fp-9), and its whole sign-off run
+       (rules-final-2)

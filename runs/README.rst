@@ -3,7 +3,9 @@ Runs
 ====
 
 One row for each run that decided something. Timing is at the slow corner with the functional constraints after the
-stage named; hold, overflow and DRC are blank until a stage measures them. Area is the core area. Runs on a commit
+stage named; hold, overflow and DRC are blank until a stage measures them. Area is the core area. The runs of the
+first full pass (first_pass) were made with ``make final-LEVEL`` in ``build/`` on the working tree of the named
+commit, or of the time before it. Runs on a commit
 were made with ``make BUILD_DIR=build/rec ...`` from that commit; the others ran on the working tree of the time,
 before the named commit.
 
@@ -191,3 +193,159 @@ before the named commit.
      - 15,730
      - 20,928
      - lane_route
+   * - lane-place-3
+     - 0a9608a
+     - hrw_lane
+     - global placement
+     - +37.3
+     - 0
+     -
+     -
+     -
+     - 33,042
+     - 21,426
+     - first_pass
+   * - lane-final-1
+     - before 0a9608a
+     - hrw_lane
+     - GDS, sign-off
+     - +50.6
+     - 0
+     - +7.3
+     -
+     - 0
+     - 45,315
+     - 21,426
+     - first_pass
+   * - lane-final-2
+     - 0a9608a
+     - hrw_lane
+     - GDS, sign-off
+     - +43.6
+     - 0
+     - +7.4
+     -
+     - 0
+     - 46,248
+     - 21,426
+     - first_pass
+   * - rules-final-1
+     - 22d193b
+     - hrw_rules
+     - GDS, sign-off
+     - +21.6
+     - 0
+     - +7.8
+     - none over raw capacity
+     - 0
+     - 19,585
+     - 20,928
+     - first_pass
+   * - rules-place-4
+     - 6fe3492
+     - hrw_rules
+     - global placement
+     - +2.2
+     - 0
+     -
+     -
+     -
+     - 15,730
+     - 20,928
+     - first_pass
+   * - rules-final-2
+     - 6fe3492
+     - hrw_rules
+     - GDS, SIGNOFF PASS
+     - +36.3
+     - 0
+     - +5.4
+     - none over raw capacity
+     - 0
+     - 18,346
+     - 20,928
+     - first_pass
+   * - top-place-3
+     - e840cd4
+     - hrw_top
+     - global placement
+     - +103.9
+     - 0
+     -
+     -
+     -
+     - 34,559
+     - 137,923
+     - first_pass
+   * - top-route-1
+     - before 0811827
+     - hrw_top
+     - detailed route, lost
+     -
+     -
+     -
+     - none over raw capacity
+     - 2 shorts
+     -
+     - 137,923
+     - first_pass
+   * - top-route-2
+     - before 07cf4c7
+     - hrw_top
+     - GDS
+     - -10.0
+     - -10
+     - +6.5
+     - none over raw capacity
+     - 0
+     - 60,402
+     - 137,923
+     - first_pass
+   * - top-route-3
+     - before 1ac9a21
+     - hrw_top
+     - GDS
+     - +7.4
+     - 0
+     - +6.0
+     - none over raw capacity
+     - 0
+     - 58,989
+     - 137,923
+     - first_pass
+   * - top-route-4
+     - before e840cd4
+     - hrw_top
+     - test-mode hold stage
+     - +6.8
+     - 0
+     - -101.4 (capture)
+     - none over raw capacity
+     - 0
+     -
+     - 137,923
+     - first_pass
+   * - top-route-5
+     - e840cd4
+     - hrw_top
+     - GDS
+     - +6.9
+     - 0
+     - +6.1
+     - none over raw capacity
+     - 0
+     - 59,901
+     - 137,923
+     - first_pass
+   * - top-route-6
+     - 02590a6
+     - hrw_top
+     - GDS, sign-off
+     - +7.7
+     - 0
+     - +10.1
+     - none over raw capacity
+     - 0
+     - 60,123
+     - 137,923
+     - first_pass

@@ -1,17 +1,17 @@
 name,figure,value
 hrw_lane,bench_lane_gbps,203.5
-hrw_lane,cell_area_um2,7549.32
+hrw_lane,cell_area_um2,7623.02
 hrw_lane,core_area_um2,21425.6
 hrw_lane,die_area_um2,22710
 hrw_lane,excepted_endpoints,0
 hrw_lane,exceptions,6
-hrw_lane,hold_slack_ns,0.006599
+hrw_lane,hold_slack_ns,0.006952
 hrw_lane,period_ns,1
-hrw_lane,power_mw,25.6834
-hrw_lane,setup_slack_ns,0.055793
+hrw_lane,power_mw,25.8174
+hrw_lane,setup_slack_ns,0.047128
 hrw_lane,synth_cells,30629
 hrw_lane,timed_endpoints,77472
-hrw_lane,wire_length_um,354215
+hrw_lane,wire_length_um,353438
 hrw_rules,bench_lane_gbps,203.5
 hrw_rules,cell_area_um2,2599.66
 hrw_rules,core_area_um2,20928.2

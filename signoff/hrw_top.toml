@@ -1,5 +1,7 @@
 include = "signoff/hrw_top.limits.toml"
 design = "design.json"
+# The top is large: every tool of the run gets three times its usual time.
+patience = 3
 
 [files]
 synth = "build/syn/hrw_top/hrw_top.v"
