@@ -157,6 +157,15 @@ both corners (functional setup +7.4 ps at SS, hold +7.4 ps at FF; shift and capt
 to its RTL. The global route figures below are from top-route-5; top-route-6 differs from it only from the
 test-mode hold stage on.
 
+RAM clocks and hold
+===================
+
+Each RAM is hung on a tree net that arrives about 60 ps before the registers' mean, so that the RAMs' 50 ps
+hold is met mostly by skew. ``make physical-checks-LEVEL`` now counts the hold buffers in front of RAM inputs:
+the lane has 490 of them on 422 of its 570 RAM input pins, the rule partition 1,375 on 439 of 1,352 pins. The
+skew alone does not meet the hold of most lane RAM inputs, whose registers sit next to the RAMs on early leaves,
+so this aim is only partly met.
+
 Not run, and open
 =================
 

@@ -195,6 +195,46 @@ if {[llength $unread_limits]} {
     }
 }
 
+# Hold buffers in front of RAM inputs, reported only: the RAM clocks are placed so that the RAMs' 50 ps
+# hold is met mostly by skew. A buffer counts if it was inserted for hold and drives a RAM input, alone
+# or through further hold buffers.
+set ram_pins 0
+set hold_cells 0
+set padded_pins 0
+foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock] || [string match hrw_* [[$inst getMaster] getName]]} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] eq "clk" || [$iterm getNet] eq "NULL"} {
+            continue
+        }
+        incr ram_pins
+        set chain 0
+        set net [$iterm getNet]
+        while {$net ne "NULL"} {
+            set driver ""
+            foreach other [$net getITerms] {
+                if {[$other isOutputSignal]} {
+                    set driver [$other getInst]
+                }
+            }
+            if {$driver eq "" || ![string match hold* [$driver getName]]} {
+                break
+            }
+            incr chain
+            set net [[$driver findITerm A] getNet]
+        }
+        if {$chain} {
+            incr padded_pins
+            incr hold_cells $chain
+        }
+    }
+}
+if {$ram_pins} {
+    puts [format "INFO: hold buffers at RAM inputs: %d on %d of %d RAM input pins" $hold_cells $padded_pins $ram_pins]
+}
+
 set passed [llength [lsearch -all $results PASS]]
 set failed [llength [lsearch -all $results FAIL]]
 set not_applicable [llength [lsearch -all $results N/A]]
