@@ -1139,8 +1139,19 @@ Clock tree
 ----------
 
 The clock enters at the middle of the north edge. The clock tree of the top reaches the five partition clock pins
-with equal wire length and balances the insertion delays of the partitions, taken from their timing views, against
-the flops of the top.
+and balances the insertion delays of the partitions, taken from their timing views, against the flops of the top.
+The views are written from each partition's routed layout, so they carry its built tree (about 290 ps in the lane
+and 320 ps in the rule partition at the slow corner). The top's own registers arrive at about 700 ps.
+
+In a partition the RAM clock pins are left off the tree while it is built, and each RAM is then hung on a tree net
+that arrives about 60 ps before the registers' mean, so that part of the RAMs' 50 ps hold is met by skew. In the
+rule partition each RAM is clocked through a buffer of its own at that net's driver, since eight RAM pins and their
+wires on trunk nets delayed the registers below them by up to 80 ps.
+
+``hclk`` has a short tree of its own in the north strip. The test modes clock both domains from one tester clock,
+so ``hclk`` is delayed at its root by a chain of buffers until its registers' mean arrival meets that of the
+``core_clk`` registers of the two handshake words, which hold nearly every path between the clocks. The hold of
+those paths in the test modes is then repaired on the routed layout with the capture constraints, at each corner.
 
 
 Verification

@@ -163,8 +163,8 @@ RAM clocks and hold
 Each RAM is hung on a tree net that arrives about 60 ps before the registers' mean, so that the RAMs' 50 ps
 hold is met mostly by skew. ``make physical-checks-LEVEL`` now counts the hold buffers in front of RAM inputs:
 the lane has 490 of them on 422 of its 570 RAM input pins, the rule partition 1,375 on 439 of 1,352 pins. The
-skew alone does not meet the hold of most lane RAM inputs, whose registers sit next to the RAMs on early leaves,
-so this aim is only partly met.
+skew alone does not meet the hold of most lane RAM inputs, so this aim is only partly met; the paths behind those
+buffers were not examined.
 
 Not run, and open
 =================
