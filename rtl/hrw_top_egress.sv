@@ -98,7 +98,7 @@ module hrw_top_egress import hrw_pkg::*; (
     end else if (write_here[0]) begin
       marks <= {lane_tuser[OU_FIRST], lane_tuser[OU_ERROR], lane_tlast};
     end else if (pop) begin
-      marks <= {entry[1][WORD_W-1 -: 2], entry[1][WORD_W-OUT_USER_W-1]};
+      marks <= full[1] ? {entry[1][WORD_W-1 -: 2], entry[1][WORD_W-OUT_USER_W-1]} : 3'b000;
     end
   end
 
