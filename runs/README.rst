@@ -349,3 +349,15 @@ before the named commit.
      - 60,123
      - 137,923
      - first_pass
+   * - top-route-7
+     - 9f9481c
+     - hrw_top
+     - GDS, sign-off
+     - +6.4
+     - 0
+     - +10.1
+     - none over raw capacity
+     - 0
+     - 58,643
+     - 137,923
+     - first_pass

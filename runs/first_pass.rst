@@ -114,7 +114,13 @@ Top
      - The test-mode hold stage keeps 10 ps.
    * - top-route-6
      - Setup +7.7 ps, hold +10.1 ps (functional constraints); sign-off's slack and electrical checks pass, 72
-       of 72 and 19 of 19 items.
+       of 72 and 19 of 19 items. CI's four-state reset check with traffic: ``egr0_tlast``, first and error
+       unknown from cycle 22 to 289 after release.
+     - A pop that emptied the egress buffer loaded the marks from its second entry, which held no word yet.
+     - The marks clear when the buffer empties (RTL, commit 9f9481c).
+   * - top-route-7
+     - Setup +6.4 ps, hold +10.1 ps (functional constraints), capture hold +10.1 ps at FF after the test-mode
+       stage; 58,643 cells.
      -
      -
 
@@ -150,12 +156,11 @@ The side strips carry the steering crossover without overflow, as the design rev
 strip, which holds the register block, the handshake words and the counters, is crowded along its length, but
 detailed routing ends with no marker there.
 
-The project's own checks on top-route-6 with the partitions' final layouts: flat timing passes in every mode at
-both corners (functional setup +7.4 ps at SS, hold +7.4 ps at FF; shift and capture hold +19.9 ps at SS and
+The project's own checks on top-route-7 with the partitions' final layouts: flat timing passes in every mode at
+both corners (functional setup +8.6 ps at SS, hold +7.4 ps at FF; shift and capture hold +25.7 ps at SS and
 +7.4 ps at FF; hold inside the partitions +7.4 ps as seen from the top), the scan flush passes every chain (23 of
 23, through the partitions), channels are 4.30 to 6.02 um, and eqcheck proves each level's final netlist equal
-to its RTL. The global route figures below are from top-route-5; top-route-6 differs from it only from the
-test-mode hold stage on.
+to its RTL. The global route figures below are from top-route-5; top-route-7 was not counted by region.
 
 RAM clocks and hold
 ===================
