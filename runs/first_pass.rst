@@ -124,6 +124,19 @@ Top
      -
      -
 
+Sign-off of the top
+-------------------
+
+The whole run on top-route-7 (``signoff run signoff/hrw_top.toml -j 6 --record``, patience 3) passed lock,
+design, bench, coverage, mutants, gatesim, size, equiv, rtl, structure, crossings, placement, macros, grid,
+routing, lvs, corners, parasitics, slack (72 of 72 items), clocks (24), electrical, sdc, constrained and
+exceptions; drc passed as well (295 windows), with setup +12.4 ps and hold +1.8 ps as the worst over modes and corners. Its power and ir checks ended in an error, and its levels check failed: the partitions'
+runs were being repeated at the same time, because the levels check had refused their earlier reports
+(``changed since: rtl/hrw_top_egress.sv``, the egress fix that came after them). Once both partitions passed
+again, levels, power and ir passed in a run of their own (``--only levels,power,ir``): the top's power is
+162.6 mW with each partition counted at its own run's power, and its static IR drop 0.76% against 1.5%. A second
+whole run, which would give one SIGNOFF PASS verdict, was started but did not finish within the session.
+
 Global routing of top-route-5 finds 4,907 gcell edges over their adjusted capacity (by 6,852 tracks), none
 over the raw capacity. By region (``scripts/congestion_regions.py`` on the repair stage's congestion report):
 
