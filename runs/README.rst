@@ -7,7 +7,8 @@ stage named; hold, overflow and DRC are blank until a stage measures them. Area 
 first full pass (first_pass) were made with ``make final-LEVEL`` in ``build/`` on the working tree of the named
 commit, or of the time before it. Runs on a commit
 were made with ``make BUILD_DIR=build/rec ...`` from that commit; the others ran on the working tree of the time,
-before the named commit.
+before the named commit. The release run (release-1) is ``make signoff`` on a clean checkout of its commit; the
+scan order trial (scan-order-1) ran on a copy of its commit with the trial's changes, which are not in the flow.
 
 .. list-table::
    :header-rows: 1
@@ -361,3 +362,75 @@ before the named commit.
      - 58,643
      - 137,923
      - first_pass
+   * - release-1
+     - c80357b
+     - hrw_lane
+     - GDS, sign-off (make signoff, clean checkout)
+     - +43.6
+     - 0
+     - +7.4
+     -
+     - 0
+     - 46,248
+     - 21,426
+     - release
+   * - release-1
+     - c80357b
+     - hrw_rules
+     - GDS, sign-off (make signoff, clean checkout)
+     - +36.3
+     - 0
+     - +5.4
+     -
+     - 0
+     - 18,346
+     - 20,928
+     - release
+   * - release-1
+     - c80357b
+     - hrw_top
+     - GDS, sign-off (make signoff, clean checkout)
+     - +6.4
+     - 0
+     - +10.1
+     - none over raw capacity
+     - 0
+     - 58,643
+     - 137,923
+     - release
+   * - scan-order-1
+     - c80357b and trial
+     - hrw_lane
+     - GDS, sign-off
+     - +38.0
+     - 0
+     - +5.4
+     -
+     - 0
+     - 37,144
+     - 21,426
+     - scan_order
+   * - scan-order-1
+     - c80357b and trial
+     - hrw_rules
+     - GDS, sign-off
+     - +54.1
+     - 0
+     - +9.6
+     -
+     - 0
+     - 18,015
+     - 20,928
+     - scan_order
+   * - scan-order-1
+     - c80357b and trial
+     - hrw_top
+     - GDS, sign-off slack only
+     - -3.4
+     - -3.4
+     - +9.7
+     -
+     - 0
+     - 54,687
+     - 137,923
+     - scan_order

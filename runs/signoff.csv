@@ -34,6 +34,7 @@ hrw_top,exceptions,10
 hrw_top,hold_slack_ns,0.001773
 hrw_top,max_delays_ns,1
 hrw_top,period_ns,1
+hrw_top,power_mw,162.622
 hrw_top,setup_slack_ns,0.012424
 hrw_top,synth_cells,29416
 hrw_top,timed_endpoints,73371
