@@ -5,9 +5,9 @@ Runs
 One row for each run that decided something. Timing is at the slow corner with the functional constraints after the
 stage named; hold, overflow and DRC are blank until a stage measures them. Area is the core area. The runs of the
 first full pass (first_pass) were made with ``make final-LEVEL`` in ``build/`` on the working tree of the named
-commit, or of the time before it. Runs on a commit
-were made with ``make BUILD_DIR=build/rec ...`` from that commit; the others ran on the working tree of the time,
-before the named commit. The release run (release-1) is ``make signoff`` on a clean checkout of its commit; the
+commit, or of the time before it. Runs on a commit were made with ``make BUILD_DIR=build/rec ...`` from that
+commit; the others ran on the working tree of the time, before the named commit. The release run (release-1) is
+``make signoff`` on a clean checkout of its commit, and release-2 a whole sign-off run of the top on its build; the
 scan order trial (scan-order-1) ran on a copy of its commit with the trial's changes, which are not in the flow.
 
 .. list-table::
@@ -390,6 +390,18 @@ scan order trial (scan-order-1) ran on a copy of its commit with the trial's cha
      - c80357b
      - hrw_top
      - GDS, sign-off (make signoff, clean checkout)
+     - +6.4
+     - 0
+     - +10.1
+     - none over raw capacity
+     - 0
+     - 58,643
+     - 137,923
+     - release
+   * - release-2
+     - c80357b
+     - hrw_top
+     - sign-off of the release-1 build, SIGNOFF PASS
      - +6.4
      - 0
      - +10.1

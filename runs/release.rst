@@ -52,7 +52,9 @@ Its last line was ``signoff: 14 passed, 3 failed``:
 
 The top's power had never been recorded, since the earlier whole run with ``--record`` ended with an error in
 its power check. It was recorded from the same build with ``signoff run signoff/hrw_top.toml --only power
---record`` (162.622 mW), and a second whole run of the top was started on the release build.
+--record`` (162.622 mW). A second whole run of the top on the same build (``signoff run signoff/hrw_top.toml -j 8``,
+run release-2) then passed: SIGNOFF PASS, 30 checks, record among them, in 1 hour 32 minutes. With release-1's
+partition runs, every level passes sign-off on the build of one clean checkout.
 
 The two utilization misses stand in ``signoff/pending``; their cause and a trial that shrinks them are in the
 scan order record. The flat timing figures come from the flow's own extraction, which differs from sign-off's

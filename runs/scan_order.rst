@@ -95,7 +95,10 @@ paths. The flow's timing read the worst one at +10.0 ps with its own extraction 
 SPEF, so the two extractions differ by about 17 ps on these paths, whose launch and capture trees share no
 buffer. The via resistances that sign-off sets before extraction did not change the flow's SPEF. In the same run
 the fast test-mode stage sized a BUFx12f on an ingress path (``ing1_hdr_tuser[0]``) down to HB1xp67, which cost
-20 ps of functional setup that the stage does not time.
+20 ps of functional setup that the stage does not time. With the test-mode stages aiming at 25 ps instead of
+10, sign-off's hold passed (+9.4 ps) and its setup fell to -8.3 ps, on three ends from ``egr0_tready`` to the
+enables of egress clock gates, so the top does not close this way yet. The cause of those three misses was not
+examined.
 
 Decision
 ========
