@@ -599,7 +599,9 @@ module hrw_top import hrw_pkg::*; (
 
   // Event counters
   // The lanes' event pulses are registered beside their lanes in the side strips and then travel to the
-  // counters in the north strip for a whole cycle, so an event is counted one cycle later.
+  // counters in the north strip for a whole cycle, so an event is counted one cycle later. A message
+  // is counted out when its last word leaves the egress port, not when the lane hands it to the
+  // egress buffer, which can hold two words while the scheduler stalls.
   logic [LANES-1:0][EVENTS-1:0] lane_events;
   logic                         counter_capture;
   logic [4:0]                   counter_index;
@@ -611,6 +613,7 @@ module hrw_top import hrw_pkg::*; (
         lane_events[n] <= '0;
       end else begin
         lane_events[n] <= ev_pulse[n];
+        lane_events[n][EV_MSG_OUT] <= message_done[n];
       end
     end
   end
