@@ -171,13 +171,13 @@ place: $(PNR_DIR)/3_2_stitch.odb
 # Clock tree and routing stages
 # From the clock tree on, the stages load the slow and fast corners together, and
 # the constraints count port delays from the built tree.
-ROUTE_DEPENDENCIES = $(STAGE_DEPENDENCIES) flow/load_corners.tcl flow/stage_summary.tcl
+ROUTE_DEPENDENCIES = $(STAGE_DEPENDENCIES) flow/load_corners.tcl flow/wires.tcl flow/extract.tcl flow/stage_summary.tcl
 AFTER_TREE = CLOCK_TREE_BUILT=1
 
 $(PNR_DIR)/3_3_resize.odb: $(PNR_DIR)/3_2_stitch.odb flow/resize.tcl $(ROUTE_DEPENDENCIES)
 	$(call run_stage,flow/resize.tcl,$<)
 
-$(PNR_DIR)/4_1_cts.odb: $(PNR_DIR)/3_3_resize.odb flow/clock_tree.tcl $(ROUTE_DEPENDENCIES)
+$(PNR_DIR)/4_1_cts.odb: $(PNR_DIR)/3_3_resize.odb flow/clock_tree.tcl flow/scan_reorder.tcl $(ROUTE_DEPENDENCIES)
 	$(call run_stage,flow/clock_tree.tcl,$<)
 
 $(PNR_DIR)/5_1_grt.odb: $(PNR_DIR)/4_1_cts.odb flow/global_route.tcl $(ROUTE_DEPENDENCIES)
@@ -192,16 +192,14 @@ $(PNR_DIR)/5_3_repair.odb: $(PNR_DIR)/5_2_route.odb flow/route_repair.tcl $(ROUT
 $(PNR_DIR)/5_4_eco.odb: $(PNR_DIR)/5_3_repair.odb flow/eco.tcl tools/routed_repair.tcl $(ROUTE_DEPENDENCIES)
 	$(call run_stage,flow/eco.tcl,$<,$(AFTER_TREE))
 
-# A level with paths between clocks repairs their hold once more with its test-mode constraints, at the
-# slow corner and then at the fast one, each in a session of its own.
-TEST_HOLD_DEPENDENCIES = flow/test_hold.tcl tools/routed_repair.tcl $(TEST_HOLD_SDC) $(ROUTE_DEPENDENCIES)
-$(PNR_DIR)/5_5_test_hold_slow.odb: $(PNR_DIR)/5_4_eco.odb $(TEST_HOLD_DEPENDENCIES)
-	$(call run_stage,flow/test_hold.tcl,$<,$(AFTER_TREE) TEST_HOLD_SDC=$(TEST_HOLD_SDC) TEST_HOLD_LIB_FILES="$(LIB_FILES)")
+# The last hold repair times every mode at both corners on the sign-off extraction.
+export TIMING_MODES = func shift capture
+MODE_SDCS = $(foreach mode,$(TIMING_MODES),constraints/$(LEVEL).$(mode).sdc)
+$(PNR_DIR)/5_5_hold.odb: $(PNR_DIR)/5_4_eco.odb flow/last_hold.tcl flow/load_modes.tcl flow/wires.tcl flow/extract.tcl \
+    $(MODE_SDCS) $(ROUTE_DEPENDENCIES)
+	$(call run_stage,flow/last_hold.tcl,$<,$(AFTER_TREE))
 
-$(PNR_DIR)/5_6_test_hold_fast.odb: $(PNR_DIR)/5_5_test_hold_slow.odb $(TEST_HOLD_DEPENDENCIES)
-	$(call run_stage,flow/test_hold.tcl,$<,$(AFTER_TREE) TEST_HOLD_SDC=$(TEST_HOLD_SDC) TEST_HOLD_LIB_FILES="$(FAST_LIB_FILES)")
-
-FILL_INPUT = $(if $(TEST_HOLD_SDC),$(PNR_DIR)/5_6_test_hold_fast.odb,$(PNR_DIR)/5_4_eco.odb)
+FILL_INPUT = $(PNR_DIR)/5_5_hold.odb
 $(PNR_DIR)/6_1_fill.odb: $(FILL_INPUT) flow/fill.tcl $(ROUTE_DEPENDENCIES)
 	$(call run_stage,flow/fill.tcl,$<,$(AFTER_TREE))
 

@@ -211,6 +211,9 @@ if {[info exists ::env(CLOCK_ROOT_DELAY)]} {
     }
 }
 
+# Scan order by clock leaf, now that the leaves are known
+source $::env(FLOW_DIR)/scan_reorder.tcl
+
 # Placement after the tree
 detailed_placement
 estimate_parasitics -placement

@@ -25,9 +25,10 @@ proc read_constraints {} {
 }
 
 # Extracted parasitics for both corners, from the kit's one set of extraction rules
+source $::env(FLOW_DIR)/wires.tcl
+
 proc read_extracted {spef} {
-    extract_parasitics -ext_model_file $::env(RCX_RULES)
-    write_spef $spef
+    extract_wires $spef
     read_spef -corner slow $spef
     read_spef -corner fast $spef
 }

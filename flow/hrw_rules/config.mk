@@ -76,3 +76,5 @@ export ROUTING_LAYER_ADJUSTMENT = 0.25
 # Repair on the routed layout
 export ECO_SETUP_MARGIN = 5
 export ECO_HOLD_MARGIN = 5
+# The last hold repair times its new cells before they are routed, and keeps 5 ps for their wires.
+export LAST_HOLD_MARGIN = 5

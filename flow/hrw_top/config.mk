@@ -90,6 +90,5 @@ GDS_FILES += $(foreach partition,$(PARTITIONS),$(BUILD_DIR)/pnr/$(partition)/6_f
 # Repair on the routed layout
 export ECO_SETUP_MARGIN = 5
 export ECO_HOLD_MARGIN = 5
-# hclk and core_clk are one tester clock in the test modes, so paths between them are timed there
-# for hold; the capture constraints time them as the shift constraints do.
-TEST_HOLD_SDC = constraints/hrw_top.capture.sdc
+# The last hold repair times its new cells before they are routed, and keeps 5 ps for their wires.
+export LAST_HOLD_MARGIN = 5
