@@ -86,18 +86,18 @@ tools-present:
 	done
 
 # The bench in the team's simulator, four-state, every run of the sign-off configuration
-POPPY_DIR = $(BUILD_DIR)/poppy
-POPPY_RUNS = actions "random +seed=1" "random +seed=2" contention tables steering resets cdc_resets malformed workload backlog short_messages
-.PHONY: bench-poppy
-bench-poppy:
-	@mkdir -p $(POPPY_DIR)
+FOUR_STATE_DIR = $(BUILD_DIR)/four_state
+FOUR_STATE_RUNS = actions "random +seed=1" "random +seed=2" contention tables steering resets cdc_resets malformed workload backlog short_messages
+.PHONY: bench-four-state
+bench-four-state:
+	@mkdir -p $(FOUR_STATE_DIR)
 	@printf '%s\n' +incdir+tb rtl/hrw_pkg.sv $(filter-out rtl/hrw_pkg.sv,$(sort $(wildcard rtl/*.sv))) \
 	    $(sort $(wildcard tb/models/*.sv)) model/hrw_model_pkg.sv tb/hrw_axis_check.sv tb/hrw_ahb_check.sv tb/hrw_tb.sv \
-	    > $(POPPY_DIR)/files.f
-	@failed=0; for run in $(POPPY_RUNS); do \
+	    > $(FOUR_STATE_DIR)/files.f
+	@failed=0; for run in $(FOUR_STATE_RUNS); do \
 	  name=$$(echo $$run | tr -c 'a-z0-9\n' '_'); \
 	  args=$$(echo +test=$$run); \
-	  poppy sim -f $(POPPY_DIR)/files.f --top hrw_tb --threads $(THREADS) $$args +period_ns=1.0 > $(POPPY_DIR)/$$name.log 2>&1; \
-	  if [ "$$(grep -E '^BENCH (PASS|FAIL)' $(POPPY_DIR)/$$name.log | tail -1)" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" $(POPPY_DIR)/$$name.log; then \
-	    echo "pass $$args"; else echo "FAIL $$args (see $(POPPY_DIR)/$$name.log)"; failed=1; fi; \
+	  poppy sim -f $(FOUR_STATE_DIR)/files.f --top hrw_tb --threads $(THREADS) $$args +period_ns=1.0 > $(FOUR_STATE_DIR)/$$name.log 2>&1; \
+	  if [ "$$(grep -E '^BENCH (PASS|FAIL)' $(FOUR_STATE_DIR)/$$name.log | tail -1)" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" $(FOUR_STATE_DIR)/$$name.log; then \
+	    echo "pass $$args"; else echo "FAIL $$args (see $(FOUR_STATE_DIR)/$$name.log)"; failed=1; fi; \
 	done; exit $$failed
