@@ -172,8 +172,8 @@ detailed routing ends with no marker there.
 The project's own checks on top-route-7 with the partitions' final layouts: flat timing passes in every mode at
 both corners (functional setup +8.6 ps at SS, hold +7.4 ps at FF; shift and capture hold +25.7 ps at SS and
 +7.4 ps at FF; hold inside the partitions +7.4 ps as seen from the top), the scan flush passes every chain (23 of
-23, through the partitions), channels are 4.30 to 6.02 um, and eqcheck proves each level's final netlist equal
-to its RTL. The global route figures below are from top-route-5; top-route-7 was not counted by region.
+23, through the partitions), channels are 4.30 to 6.02 um, and the equivalence checker proves each level's final
+netlist equal to its RTL. The global route figures below are from top-route-5; top-route-7 was not counted by region.
 
 RAM clocks and hold
 ===================

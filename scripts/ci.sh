@@ -49,7 +49,7 @@ for level in hrw_top hrw_lane hrw_rules; do
 done
 
 # The same runs in four-state simulation
-step bench_four_state make bench-poppy
+step bench_four_state make bench-four-state
 
 # No control output unknown after reset, at every level, and the check failing on a lane without one reset
 step reset_unknown make reset-x
