@@ -13,11 +13,9 @@ export CTS_ARGS = -max_slew $(CTS_MAX_SLEW) -max_skew $(CTS_MAX_SKEW)
 # Repair on the routed layout, in the layout tool's own command
 export ROUTED_REPAIR_HOOK = $(CURDIR)/tools/routed_repair.tcl
 
-# Synthesis of one level: tools/synth.tcl with the level's settings in the environment
-# $(1): results folder, $(2): log file
-define synthesize
-mkdir -p $(1)
-rm -rf $(1)/stages
+# The level's settings for the synthesis script
+# $(1): results folder
+define synthesis_settings
 DESIGN_NAME=$(DESIGN_NAME) \
 VERILOG_FILES="$(SYNTH_FILES)" \
 SDC_FILE=$(SDC_FILE) \
@@ -26,10 +24,30 @@ BLACKBOXES="$(SYNTH_BLACKBOXES)" \
 RESULTS_DIR=$(1) \
 REPORTS_DIR=$(1) \
 STAGES_DIR=$(1)/stages \
-NUM_CORES=$(THREADS) \
+NUM_CORES=$(THREADS)
+endef
+
+# Synthesis of one level: tools/synth.tcl with the level's settings in the environment
+# $(1): results folder, $(2): log file
+define synthesize
+mkdir -p $(1)
+rm -rf $(1)/stages
+$(call synthesis_settings,$(1)) \
 gatesyn --run-record $(1)/run.json tools/synth.tcl > $(2) 2>&1 || { tail -20 $(2); false; }
 python3 tools/synth_counts.py $(2) > $(1)/counts.txt
 cat $(1)/counts.txt
+endef
+
+# The same synthesis with its cells grouped by module, and the cells and flops of every
+# instance. Its netlist serves only the count.
+# $(1): results folder
+define synthesize_units
+mkdir -p $(1)
+rm -rf $(1)/stages
+$(call synthesis_settings,$(1)) \
+gatesyn tools/synth_units.tcl > $(1)/synth.log 2>&1 || { tail -20 $(1)/synth.log; false; }
+python3 tools/unit_counts.py $(1)/synth.log $(1)/$(DESIGN_NAME).v $(DESIGN_NAME) > $(1)/units.txt
+cat $(1)/units.txt
 endef
 
 # Unmatched objects in the constraints, as the layout tool reports them while reading the SDC
