@@ -32,7 +32,7 @@ help:
 
 # Levels
 # Each level target runs this Makefile again with LEVEL set, which brings in the level's settings.
-LEVEL_TARGETS = lint synth synth-rl2 place cts grt route eco final picture abstract report checks equivalence equivalence-final \
+LEVEL_TARGETS = lint synth synth-rl2 synth-units place cts grt route eco final picture abstract report checks equivalence equivalence-final \
     check-floorplan
 $(foreach target,$(LEVEL_TARGETS),$(addprefix $(target)-,$(LEVELS))):
 	$(MAKE) LEVEL=$(lastword $(subst -, ,$@)) $(patsubst %-$(lastword $(subst -, ,$@)),%,$@)
@@ -92,7 +92,7 @@ SYNTH_LIB_FILES ?= $(LIB_FILES)
 export NETLIST
 export STAGE_NETLIST = $(PNR_DIR)/3_2_stitch.v
 
-.PHONY: lint synth synth-rl2 place cts grt route eco final picture abstract report checks equivalence equivalence-final \
+.PHONY: lint synth synth-rl2 synth-units place cts grt route eco final picture abstract report checks equivalence equivalence-final \
     check-floorplan check-floorplan-case
 
 # Lint
@@ -119,6 +119,11 @@ synth-rl2:
 	sed 's/RULE_LOOKUPS = 1;/RULE_LOOKUPS = 2;/' $(RTL_PACKAGE) > $(RL2_DIR)/hrw_pkg.sv
 	grep -q 'RULE_LOOKUPS = 2;' $(RL2_DIR)/hrw_pkg.sv
 	$(call synthesize,$(RL2_DIR),$(RL2_DIR)/synth.log)
+
+# Cells and flops of every unit, from a synthesis that keeps the RTL's modules
+UNITS_DIR = $(BUILD_DIR)/syn/units/$(LEVEL)
+synth-units:
+	$(call synthesize_units,$(UNITS_DIR))
 
 # Layout stages
 # Every stage reads the previous stage's database and writes its own, so a
