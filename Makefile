@@ -32,7 +32,7 @@ help:
 
 # Levels
 # Each level target runs this Makefile again with LEVEL set, which brings in the level's settings.
-LEVEL_TARGETS = lint synth synth-rl2 synth-units place cts grt route eco final picture abstract report checks equivalence equivalence-final \
+LEVEL_TARGETS = lint synth synth-rl2 synth-units place cts grt route eco final picture abstract report cell-kinds checks equivalence equivalence-final \
     check-floorplan
 $(foreach target,$(LEVEL_TARGETS),$(addprefix $(target)-,$(LEVELS))):
 	$(MAKE) LEVEL=$(lastword $(subst -, ,$@)) $(patsubst %-$(lastword $(subst -, ,$@)),%,$@)
@@ -92,7 +92,7 @@ SYNTH_LIB_FILES ?= $(LIB_FILES)
 export NETLIST
 export STAGE_NETLIST = $(PNR_DIR)/3_2_stitch.v
 
-.PHONY: lint synth synth-rl2 synth-units place cts grt route eco final picture abstract report checks equivalence equivalence-final \
+.PHONY: lint synth synth-rl2 synth-units place cts grt route eco final picture abstract report cell-kinds checks equivalence equivalence-final \
     check-floorplan check-floorplan-case
 
 # Lint
@@ -273,6 +273,12 @@ FORCE:
 # Reports and checks on the placed design
 report: $(PNR_DIR)/3_2_stitch.odb
 	$(call run_stage,flow/report_place.tcl,$<)
+
+# Cells by kind after placement and in the finished layout, for the growth over synthesis
+cell-kinds: $(PNR_DIR)/6_final.odb
+	for stage in 3_2_stitch 6_final; do \
+	  STAGE_INPUT=$(PNR_DIR)/$$stage.odb $(PNR) scripts/cell_kinds.tcl | grep -E '^[a-z_]+ [0-9a-z_]+$$'; \
+	done | tee $(PNR_DIR)/reports/cell_kinds.txt
 
 checks: $(PNR_DIR)/3_2_stitch.odb
 	$(call sdc_unmatched,$(PNR_DIR)/logs/2_1_floorplan.log)
