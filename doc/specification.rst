@@ -21,22 +21,304 @@ The block is built in ASAP7 with a 1.0 GHz core clock. It has three levels.
    * - lane partition
      - ``hrw_lane``
      - ``u_lane0`` to ``u_lane3``
-     - 21,000 each
+     - 33,042 each
      - two ``fakeram7_64x256`` (message bytes), one ``fakeram7_256x32`` (descriptors)
    * - rule partition
      - ``hrw_rules``
      - ``u_rules``
-     - 20,000
+     - 15,730
      - four ``fakeram_256x64`` (rules), four ``fakeram7_64x256`` (strings)
    * - top
      - ``hrw_top``
      -
-     - 10,000 of its own
+     - 34,527 of its own
      - none
 
-That is about 114,000 cells and 20 SRAMs. The lane is hardened once and placed four times. The partitions take
-no parameter overrides, so all sizes live in the package ``hrw_pkg``. The ports and registers are given in the
-Serifos-HRW interface document, and this document refers to it for the bit layouts.
+That is 182,425 placed cells and 20 SRAMs, as planned in `Size`_. The lane is hardened once and placed four
+times. The partitions take no parameter overrides, so all sizes live in the package ``hrw_pkg``. The ports and
+registers are given in the Serifos-HRW interface document, and this document refers to it for the bit layouts.
+
+
+Size
+====
+
+The statement of work estimated 21,000 cells for a lane, 20,000 for the rule partition and 10,000 for the top's
+own logic, about 114,000 placed cells in all. ``RULE_LOOKUPS`` 1 remains the value nearest that estimate. The
+frozen RTL (commit 9f9481c) synthesizes at that value to 164,126 cells, so the estimate cannot be met without
+taking out function. The plan therefore counts each level from its units and adds what placement adds.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 14 16 12 18 20
+
+   * - Level
+     - Statement
+     - Synthesized cells
+     - Flops
+     - Added at placement
+     - Planned placed cells
+   * - ``hrw_lane``
+     - 21,000
+     - 30,629
+     - 12,439
+     - 2,413
+     - 33,042 each
+   * - ``hrw_rules``
+     - 20,000
+     - 12,194
+     - 3,366
+     - 3,536
+     - 15,730
+   * - ``hrw_top``, own cells
+     - 10,000
+     - 29,416
+     - 10,076
+     - 5,111
+     - 34,527
+   * - block
+     - about 114,000
+     - 164,126
+     - 63,198
+     - 18,299
+     - 182,425
+
+The synthesized counts are from ``make synth-units-LEVEL`` on commit 71d9505 (run syn-units-1), which splits
+each level's synthesis by unit with the same totals as ``make synth-LEVEL``. What placement adds is measured, not
+estimated. It is taken from run size-1, a rebuild of every level from the frozen RTL and the release flow (commit
+71d9505), counted with ``make cell-kinds-LEVEL``. Size-1 ends with the same cell counts and timing as the release
+run (release-1) at every level. Placement puts a buffer on each port bit in use, except the clock and test ports,
+and adds the repair of timing-driven placement:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Cells, run size-1
+     - Lane
+     - Rule partition
+     - Top
+   * - synthesized
+     - 30,629
+     - 12,194
+     - 29,416
+   * - port buffers
+     - 965
+     - 1,957
+     - 2,774
+   * - placement repair and scan-out buffers, net
+     - 1,448
+     - 1,579
+     - 2,337
+   * - placed
+     - 33,042
+     - 15,730
+     - 34,527
+   * - clock tree buffers
+     - 727
+     - 175
+     - 665, with 19 root delay buffers of ``hclk``
+   * - hold buffers (at RAM inputs)
+     - 12,013 (490)
+     - 2,332 (1,375)
+     - 20,649
+   * - repair after the tree, net
+     - 466
+     - 109
+     - 2,802, mostly slew buffers on long wires
+   * - after routing
+     - 46,248
+     - 18,346
+     - 58,643
+
+The plan holds to within 1% of each level's placed count, which is 330 cells for a lane, 160 for the rule
+partition, 350 for the top and 1,820 for the block. Synthesis writes the same netlist for the same RTL and the
+port buffers follow from the ports, so only the placement repair varies. The largest change seen in it was 103
+cells (0.7%), when the rule partition's RAMs were rearranged on the same netlist (rules-place-2 to
+rules-place-3). A change to the RTL or the floorplan that moves a level by more than 1% sets the plan again.
+
+The cells after routing are a measurement, not part of the plan. Most of the growth is hold buffers, and most of
+those are on scan shift paths, which are stitched by location before the clock tree is built. The scan order
+trial (run scan-order-1) took the three levels to 37,144, 18,015 and 54,687 cells after routing, so these counts
+will move with the next layout pass.
+
+Many cells in every unit are inverters behind flops. The kit's LVT flop (``DFFHQNx1``) has only an inverted
+output, and synthesis keeps each register with its source polarity so that sign-off and the equivalence check can
+pair the registers by name. A flop that is read in its source polarity therefore drives an inverter, as 2,732
+flops of the lane, 2,549 of the rule partition and 7,778 of the top do. The counts by unit group the cells after
+optimization across unit borders, and a cell on a net between two units is counted at the level, in the rows
+"between units" below. The share column gives each unit's cells as a part of its level's estimate, since the
+statement gives no split by unit.
+
+.. list-table:: Lane, 21,000 cells estimated (8,300 flops and 12,700 gates)
+   :header-rows: 1
+   :widths: 18 9 9 9 55
+
+   * - Unit
+     - Flops
+     - Cells
+     - Share
+     - Reason
+   * - ``hrw_lane_ingress``
+     - 2,292
+     - 4,044
+     - 19%
+     - Receive buffers of four entries on both streams (in_hdr 4 × 314 bits, in_desc 4 × 32), which every flopped
+       boundary needs, the two one-word write buffers of the byte RAMs (512) and the read data register that
+       bypasses a word still in its write buffer (256).
+   * - ``hrw_lane_fetch``
+     - 4,347
+     - 7,206
+     - 34%
+     - The 12-entry result buffer holds each field's string word, rule fields, offset and length (12 × 298 bits,
+       3,576 flops), since twelve entries cover the lookup round trip. The response port register (277) and the
+       field register to the edit (283) hold a string word each, and the 12-way select in front of that register
+       is much of the logic.
+   * - ``hrw_lane_edit`` without the units below
+     - 1,823
+     - 6,931
+     - 33%
+     - The four-entry edit queue keeps each edit's text rotated to its split (4 × 256 bits) with its positions
+       (209), and the field register keeps the formatted inserted text (256). The rotators and the step planner
+       are the logic.
+   * - ``hrw_lane_prefix``
+     - 390
+     - 1,482
+     - 7%
+     - Two pipeline stages of lane masks and prefix sums (e1 and e2).
+   * - ``hrw_lane_xbar``
+     - 1,065
+     - 4,873
+     - 23%
+     - The read word (256), the five-stage compaction select (224), the packed step (287) and the window word
+       (256), with the 32-by-32 byte compaction and the five-level rotation.
+   * - ``hrw_lane_egress``
+     - 2,514
+     - 4,898
+     - 23%
+     - The output register and its seven-entry FIFO (8 × 313 bits), one word for each of the planner's eight
+       credits.
+   * - between units, RAM wrappers
+     - 8
+     - 1,195
+     - 6%
+     - Mostly inverters on nets between units, and the event pulse register.
+   * - ``hrw_lane``
+     - 12,439
+     - 30,629
+     - 146%
+     - The registers named above hold 11,305 flops, against 8,300 estimated for the whole lane.
+
+.. list-table:: Rule partition, 20,000 cells estimated (3,000 flops and 17,000 gates)
+   :header-rows: 1
+   :widths: 18 9 9 9 55
+
+   * - Unit
+     - Flops
+     - Cells
+     - Share
+     - Reason
+   * - ``hrw_rules_request``, 4
+     - 804
+     - 2,189
+     - 11%
+     - Each lane's four-entry receive buffer (4 × 18 bits) and its four bank queues of two entries (8 × 14 bits).
+   * - ``hrw_rules_bank``, 4
+     - 568
+     - 1,845
+     - 9%
+     - The grant, rule word and string row registers of each bank pair, and the RAM input logic.
+   * - ``hrw_rules_return``
+     - 1,304
+     - 4,204
+     - 21%
+     - A response register of 326 bits beside each lane's port group, after the 4:1 bank select, which is most
+       of the logic.
+   * - ``hrw_rules_table``
+     - 654
+     - 1,625
+     - 8%
+     - The table port's operand registers (a rule and a string word), its read data (256) and the string row
+       counts.
+   * - ``hrw_rules_grant``
+     - 36
+     - 54
+     - 0.3%
+     - The rotating port and bank orders.
+   * - between units
+     - 0
+     - 2,277
+     - 11%
+     - Mostly inverters on nets between units.
+   * - ``hrw_rules``
+     - 3,366
+     - 12,194
+     - 61%
+     - The flops are near the estimate. The tables are in the RAMs, so the logic is mostly the response selects
+       and comes to half of the 17,000 gates estimated.
+
+.. list-table:: Top, 10,000 cells of its own estimated
+   :header-rows: 1
+   :widths: 18 9 9 9 55
+
+   * - Unit
+     - Flops
+     - Cells
+     - Share
+     - Reason
+   * - ``hrw_top_ingress``, 4
+     - 2,780
+     - 6,089
+     - 61%
+     - The two-entry skid at the die edge on each stream of each port (header 2 × 312 bits, descriptors 2 × 32),
+       whose ready leaves a flop.
+   * - ``hrw_top_egress``, 4
+     - 2,528
+     - 5,128
+     - 51%
+     - The two-entry skid after each lane (2 × 313 bits), whose first entry drives ``egr{n}_*``.
+   * - ``hrw_steer``, 2
+     - 1,942
+     - 5,060
+     - 51%
+     - The input registers of two lanes (word and descriptor), the steering tables of two ports (2 × 64 bits),
+       the pending updates and the counts of messages not yet out.
+   * - ``hrw_counters``
+     - 1,121
+     - 5,821
+     - 58%
+     - 32 counters of 32 bits in two halves with a registered carry, the event registers and the read snapshot.
+       The 32 incrementers and the read select are the logic.
+   * - ``hrw_ahb_regs``
+     - 692
+     - 1,689
+     - 17%
+     - The staging registers of a table operation (a rule and a string word), the read data (256) and the AHB-Lite
+       slave.
+   * - ``hrw_cdc_word``, 2
+     - 695
+     - 989
+     - 10%
+     - The held request and response words of the two handshakes (table 339 and 258 bits, access 39 and 33).
+   * - ``hrw_top_access``, ``hrw_top_table``
+     - 259
+     - 538
+     - 5%
+     - Copies of the steering words for reads (256).
+   * - synchronizers
+     - 18
+     - 34
+     - 0.3%
+     - Two reset synchronizers and five ``hrw_sync2``.
+   * - between units
+     - 41
+     - 4,068
+     - 41%
+     - Mostly inverters on nets between units, the lanes' event registers and the reset copies.
+   * - ``hrw_top``
+     - 10,076
+     - 29,416
+     - 294%
+     - The port skids and the lane input registers hold 6,704 flops.
 
 
 Data flow

@@ -446,3 +446,51 @@ scan order trial (scan-order-1) ran on a copy of its commit with the trial's cha
      - 54,687
      - 137,923
      - scan_order
+   * - syn-units-1
+     - 71d9505
+     - all
+     - synthesis by unit
+     -
+     -
+     -
+     -
+     -
+     - 30,629 / 12,194 / 29,416
+     -
+     - size_rule
+   * - size-1
+     - working tree of 71d9505
+     - hrw_lane
+     - GDS (make final-hrw_top, three threads)
+     - +43.6
+     - 0
+     - +7.4
+     -
+     -
+     - 46,248 (33,042 placed)
+     - 21,426
+     - size_rule
+   * - size-1
+     - working tree of 71d9505
+     - hrw_rules
+     - GDS
+     - +36.3
+     - 0
+     - +5.4
+     -
+     -
+     - 18,346 (15,730 placed)
+     - 20,928
+     - size_rule
+   * - size-1
+     - working tree of 71d9505
+     - hrw_top
+     - GDS
+     - +6.4
+     - 0
+     - +10.1
+     -
+     -
+     - 58,643 (34,527 placed)
+     - 137,923
+     - size_rule

@@ -112,3 +112,97 @@ specification's estimate of 114,000. The lane is the main difference: it has 12,
 estimate of 8,300, mostly the result buffer (12 entries of 320 bits), the two four-entry receive buffers and the
 edit pipeline's two-word window and eight-word egress buffer. The value 1 stays, since 2 adds about 26,000
 synthesized cells and eight RAMs. The miss against 114,000 is open and listed in the README.
+
+Plan from the frozen RTL
+========================
+
+The statement of work's estimate could not be met without taking out function, so the specification's plan is now
+counted from the units of the frozen RTL (section Size). Two runs give its figures.
+
+Run syn-units-1 is ``make THREADS=3 synth-units-LEVEL`` on a clean checkout of commit 71d9505. Each level is built
+as in ``make synth-LEVEL`` and its cells are then grouped into the RTL's modules, so the totals equal the flat
+runs: 30,629, 12,194 and 29,416 cells with 12,439, 3,366 and 10,076 flops, the same as ``make synth-LEVEL`` gave
+on the same tree. The count stops with an error when the instances do not add up to the flat total, and it did so
+on a copy of the lane's log with one module's table taken out (29,147 against 30,629 cells).
+
+Run size-1 rebuilt every level with ``make THREADS=3 final-hrw_top`` in ``build/`` (18 minutes). The working tree
+read by the flow was that of commit 71d9505, whose RTL, flow and constraints are those of c80357b. Its counts and
+slow-corner figures after the final stage equal release-1's at every level, and ``make physical-checks-LEVEL``
+gave release-1's utilization and RAM hold buffers for both partitions:
+
+.. code-block:: text
+
+   hrw_lane   cells 46248  setup_wns_ps 43.6  hold_wns_ps 7.4   utilization 52.08%  RAM hold buffers 490
+   hrw_rules  cells 18346  setup_wns_ps 36.3  hold_wns_ps 5.4   utilization 56.03%  RAM hold buffers 1375
+   hrw_top    cells 58643  setup_wns_ps 6.4   hold_wns_ps 10.1
+
+Release-1 did not write its placed counts, so size-1's stand for them. ``make cell-kinds-LEVEL`` on size-1:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cells
+     - Lane, placed
+     - Lane, final
+     - Rule partition, placed
+     - Rule partition, final
+     - Top, placed
+     - Top, final
+   * - from synthesis
+     - 30,580
+     - 30,472
+     - 12,176
+     - 11,969
+     - 29,413
+     - 29,368
+   * - port buffers
+     - 965
+     - 964
+     - 1,957
+     - 1,949
+     - 2,774
+     - 2,771
+   * - scan-out buffers
+     - 4
+     - 4
+     - 4
+     - 4
+     - 3
+     - 3
+   * - repair
+     - 1,493
+     - 2,068
+     - 1,593
+     - 1,917
+     - 2,337
+     - 5,187
+   * - clock tree
+     -
+     - 727
+     -
+     - 175
+     -
+     - 665
+   * - hold buffers
+     -
+     - 12,013
+     -
+     - 2,332
+     -
+     - 20,649
+   * - all
+     - 33,042
+     - 46,248
+     - 15,730
+     - 18,346
+     - 34,527
+     - 58,643
+
+The top places at 34,527 cells on the frozen RTL. The figure of 34,559 used until now was top-place-3 on e840cd4,
+before the egress fix, so the block's placed count is 182,425 rather than 182,457. With the plan set from these
+counts and a tolerance of 1% per level, the placed count is met and its row in ``signoff/pending`` is closed.
+The count after routing is not planned, and the utilization miss that it causes stays open.
+
+Not run on size-1: the sign-off command (other than its size and design checks on each level, which pass),
+equivalence, the scan flush and flat timing. The statement of work gives no split by unit, so the specification's
+shares compare each unit with its whole level's estimate.
