@@ -1,4 +1,4 @@
-# Last hold repair on the routed layout, in every mode and at both corners at once
+# Last repair of limits and hold on the routed layout, in every mode and at both corners at once
 # The repair before this one works on the layout tool's own extraction, which reads hold up to 17 ps
 # better than sign-off on paths between clocks. Here every mode is timed on the sign-off extraction,
 # and a hold cell is kept only where no mode's setup, functional setup at the slow corner included,
@@ -20,6 +20,11 @@ foreach inst [$block getInsts] {
 }
 
 global_route -start_incremental
+
+# Slew and capacitance first, since the routed repair before this one judged them on its own
+# extraction and left a partition output at the top 2 ps over its slew limit.
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+
 unset_dont_use $::env(HOLD_BUFFERS)
 repair_timing -hold -hold_margin $::env(LAST_HOLD_MARGIN) -setup_margin $::env(ECO_SETUP_MARGIN) \
     -skip_cell_moves -skip_placing_again -verbose

@@ -107,6 +107,12 @@ proc kind_of {sink source} {
     if {$pin eq "SI"} {
         return "scan input"
     }
+    if {$source eq ""} {
+        return "input port"
+    }
+    if {[string match ICG* [$master getName]]} {
+        return "clock-gate enable"
+    }
     if {[regexp {sync|cdc} [$inst getName]]} {
         return "crossing"
     }

@@ -52,16 +52,22 @@ export SCAN_BAND = 5.4
 # Clock tree
 # The tree aims under the kit's 60 ps clock slew at the slow corner, leaving room for routing.
 export CTS_MAX_SLEW = 50
-export CTS_MAX_SKEW = 25
+# A skew bound of 10 ps in place of 25, with the RAM clock advance below, left the hold buffers
+# as they were and raised the routed setup slack from +50 to +65 ps (runs/closure.rst).
+export CTS_MAX_SKEW = 10
 # Each RAM clock pin goes on the tree net whose slow-corner arrival is nearest the
-# flops' mean less this much (ps).
-export RAM_CLOCK_ADVANCE = 60
+# flops' mean less this much (ps). At 60 ps, 422 of the 570 RAM input pins still needed
+# hold buffers (600 in all); at 90 ps, 338 buffers.
+export RAM_CLOCK_ADVANCE = 90
 
 # Repair after the clock tree, at both corners
 export SLEW_MARGIN = 10
 export CAP_MARGIN = 10
 export SETUP_SLACK_MARGIN = 40
-export HOLD_SLACK_MARGIN = 5
+# Hold repair pads ends that meet hold narrowly, by up to 3% of the cell area where the tree spends
+# skew on timing. The repairs before the last one aim just under zero, which leaves that padding out,
+# and the last hold repair keeps the margin on the sign-off extraction.
+export HOLD_SLACK_MARGIN = -0.1
 # Shift paths from flop to flop need hold buffers on more than half of the flops.
 export HOLD_BUFFER_PERCENT = 50
 
@@ -70,6 +76,6 @@ export ROUTING_LAYER_ADJUSTMENT = 0.25
 
 # Repair on the routed layout
 export ECO_SETUP_MARGIN = 5
-export ECO_HOLD_MARGIN = 5
+export ECO_HOLD_MARGIN = -0.1
 # The last hold repair times its new cells before they are routed, and keeps 5 ps for their wires.
 export LAST_HOLD_MARGIN = 5
