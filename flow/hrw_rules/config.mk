@@ -56,8 +56,9 @@ export SCAN_BAND = 5.4
 export CTS_MAX_SLEW = 50
 export CTS_MAX_SKEW = 25
 # Each RAM clock pin goes on the tree net whose slow-corner arrival is nearest the
-# flops' mean less this much (ps).
-export RAM_CLOCK_ADVANCE = 60
+# flops' mean less this much (ps). In the lane, 90 ps in place of 60 cut the RAM input hold
+# buffers from 600 to 338.
+export RAM_CLOCK_ADVANCE = 90
 # Eight RAMs hung straight on the trunk loaded a level-3 net with 113 fF, and the registers below it,
 # the response registers at the lane ports among them, came 80 ps late (port skew 58 ps at sign-off).
 export RAM_CLOCK_BUFFER = BUFx8_ASAP7_75t_L
@@ -66,7 +67,10 @@ export RAM_CLOCK_BUFFER = BUFx8_ASAP7_75t_L
 export SLEW_MARGIN = 10
 export CAP_MARGIN = 10
 export SETUP_SLACK_MARGIN = 40
-export HOLD_SLACK_MARGIN = 5
+# Hold repair pads ends that meet hold narrowly. The repairs before the last one aim just under
+# zero, which leaves that padding out, and the last hold repair keeps the margin on the sign-off
+# extraction.
+export HOLD_SLACK_MARGIN = -0.1
 # Shift paths from flop to flop need hold buffers on more than half of the flops.
 export HOLD_BUFFER_PERCENT = 50
 
@@ -75,6 +79,6 @@ export ROUTING_LAYER_ADJUSTMENT = 0.25
 
 # Repair on the routed layout
 export ECO_SETUP_MARGIN = 5
-export ECO_HOLD_MARGIN = 5
+export ECO_HOLD_MARGIN = -0.1
 # The last hold repair times its new cells before they are routed, and keeps 5 ps for their wires.
 export LAST_HOLD_MARGIN = 5
