@@ -8,7 +8,8 @@ AHB-Lite port on ``hclk``. This document gives what a testbench or an integrator
 and in its registers. How the block produces it is in the Serifos-HRW specification.
 
 All outputs of the block leave flops, and each valid or ready output is cleared by the synchronized reset of
-its own domain. No port accepts or offers a transfer while the logic behind it is in reset.
+its own domain. No port accepts or offers a transfer from the edge at which the logic behind it is cleared until
+it leaves reset. The edges are given in `Resets seen at the ports`_.
 
 
 Clocks, resets and test ports
@@ -156,8 +157,13 @@ The parser must keep to these rules:
 * The descriptors of a message are in ascending offset order and do not overlap.
 * A message without fields carries one null descriptor: first 1, last 1, length 0. Each message therefore has
   exactly one first-marked and one last-marked descriptor.
-* A stream starts a message only after the other stream of the port has started the previous message. The
-  descriptors of a message may otherwise lead or trail its words by any amount.
+* A stream starts a message only after the other stream of the port has started the previous message.
+* Each stream is offered without waiting for a transfer on the other. The block takes at most two items of a
+  message on one stream before it has taken the first item of that message on the other.
+
+The last rule is where a parser can hang a port. Take a request line of 80 bytes, which ends in word 2, and a
+parser that sends a field's descriptor only once the word holding the field's last byte has been accepted. The block
+takes words 0 and 1, drops ready and waits for descriptor 0, while the parser waits for word 2 to be accepted.
 
 A descriptor of length 0 anywhere in a message is a no-op. It is not looked up, not counted and not checked
 against the message. Descriptors that break the first two rules are handled as in `Errors`_.
@@ -602,12 +608,25 @@ message whose first word or first descriptor was taken before the reset, even if
 first message out of a port after a reset is the first one whose first word and first descriptor both arrive after
 the reset.
 
-The core logic leaves reset on the fifth rising ``core_clk`` edge after ``core_rst_n`` is released (four
-synchronizer stages and the pipeline flop to the partitions). The ingress ready flops rise on the sixth edge, so the
-first stream transfer is taken on the seventh. The AHB
-slave samples the address phase of its first transfer on the fifth rising ``hclk`` edge after ``hresetn`` is
-released and answers it as usual. A table command, steering access or counter read ends with ERROR until
-STATUS[0] is 1, so software waits for STATUS[0] after either reset.
+Every core flop, in the partitions and at the top alike, takes its reset from one of the pipeline flops that
+follow the core reset synchronizer. Counting rising ``core_clk`` edges after ``core_rst_n`` changes, the core logic
+enters reset on the third edge after it falls and leaves it on the fifth edge after it rises, and the ingress ready
+flops follow one edge later. An ingress stream therefore takes its last transfer on the fourth edge after
+``core_rst_n`` falls, and that item is lost with the rest. The first transfer after a reset is taken as follows:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Port
+     - First transfer
+   * - ``ing{n}_hdr_*``, ``ing{n}_desc_*``
+     - on the seventh ``core_clk`` edge after ``core_rst_n`` rises
+   * - AHB-Lite
+     - address phase sampled on the fifth ``hclk`` edge after ``hresetn`` rises, and answered as usual
+
+A table command, steering access or counter read ends with ERROR until STATUS[0] is 1, so software waits for
+STATUS[0] after either reset.
 
 
 Partition ports

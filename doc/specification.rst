@@ -90,8 +90,10 @@ two flops with an asynchronous clear, then two plain flops. All synchronous rese
 the last plain flop. The plain stages are there because an output that asserts asynchronously can reach the
 synchronous-reset flops of a running domain inside their setup window, so that some of them reset a cycle later
 than others. With the plain stages the synchronized reset changes only on a clock edge, both when it asserts and
-when it releases. The synchronized core reset reaches the ``rst_n`` of each partition through one pipeline flop at the
-top. What each reset does alone, and how long it must be held, is in `Resets`_.
+when it releases. The synchronized core reset then passes one pipeline flop at the top before it reaches any core
+flop. There is one such flop for the ``rst_n`` of each partition, one for the top's own logic in the north strip and
+one for each side strip, so the top's skids, steering units and counters leave reset on the same edge as the lanes.
+What each reset does alone, and how long it must be held, is in `Resets`_.
 
 Control flops use a synchronous reset, because ASAP7's scan flops have no asynchronous reset. Wide datapath
 registers have no reset.
@@ -651,7 +653,9 @@ the partitions use up to M6, so the top has no horizontal layer above the rule p
 from one side to the other.
 
 A port starts a message when the heads of both its streams are first-marked items with equal message numbers and
-no steering update of the port is pending. The table entry of the first word's hash picks the lane, and both
+no steering update of the port is pending. Until then a first-marked head stays where it is, and its two-entry skid
+fills behind it, so a port takes at most two items of a message on one stream before the first item of that message
+on the other. The interface document gives this as a rule for the parser. The table entry of the first word's hash picks the lane, and both
 streams of the message follow that one grant: words up to TLAST and descriptors up to the last-marked one. The
 lane is free again when both have passed. When both ports of a side wait for the same free lane, the port that was
 not granted last goes first, so the lane takes whole messages in turn. Order is kept within a port. Egress port n
@@ -861,9 +865,10 @@ Minimum lengths
 ---------------
 
 The asynchronous stages of a reset synchronizer catch any pulse at once. The two plain stages and, for the core,
-the pipeline flop to the partitions then delay both edges. The partitions and the core flops of the top enter reset
-three ``core_clk`` edges after ``core_rst_n`` falls and leave it five edges after it rises. The AHB slave enters
-reset two ``hclk`` edges after ``hresetn`` falls and leaves it four edges after it rises.
+the pipeline flops then delay both edges. Every core flop, in the partitions and at the top, enters reset three
+``core_clk`` edges after ``core_rst_n`` falls and leaves it five edges after it rises. The AHB slave enters reset two
+``hclk`` edges after ``hresetn`` falls and leaves it four edges after it rises. A flop that enters reset at edge k is
+cleared at edge k+1, so the ready outputs of the ingress skids fall on the fourth edge and rise on the sixth.
 
 The other domain sees a reset through an ``hrw_sync2`` on the synchronized reset, so a reset must be held for long
 enough that:
@@ -1177,15 +1182,18 @@ runs are selected by plusargs:
    * - ``+test=actions``
      - each action at word boundaries and inside words, the longest insert and replacement, null descriptors
    * - ``+test=random +seed=1``, ``+seed=2``
-     - random traffic, rules, back-pressure and gaps on all lanes, descriptors leading and trailing the words
+     - random traffic, rules, back-pressure and gaps on all lanes, descriptors leading and trailing the words, then
+       48 message starts held on one stream until the other has stalled, in both orders
    * - ``+test=contention``
-     - all lanes on one bank with one lane also on an idle bank
+     - all lanes on one bank with one lane also on an idle bank, and the lookup rate of one bank shared by all
+       lanes
    * - ``+test=tables``
      - table operations, a full rule set, FULL and BAD_ROW, rules rewritten under lookups
    * - ``+test=steering``
      - steering writes under traffic, pending updates, per-flow order
    * - ``+test=resets``
-     - each reset alone and both together, in mid-traffic, at the minimum length
+     - each reset alone and both together, in mid-traffic, at the minimum length, and the last and first transfer
+       of every port around each reset
    * - ``+test=cdc_resets``
      - resets in each cycle of a transfer between the clocks, and the first access after each reset
    * - ``+test=malformed``
@@ -1196,6 +1204,9 @@ runs are selected by plusargs:
      - a descriptor backlog behind a stalled egress, and the rate after it clears
    * - ``+test=short_messages``
      - back-to-back messages of one to three words
+   * - ``+test=egress_events``
+     - event 0 read while messages wait behind a stalled egress port. It fails on the frozen RTL (Serifos-HRW design
+       review, DR-21) and is run by ``make bench-open`` rather than by the sign-off.
 
 ``FIGURE lane_gbps`` is the least of the four lanes' accepted ingress rate over the measurement window, in Gb/s,
 computed from the clock period of the run. The limit is 200.
