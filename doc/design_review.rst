@@ -179,3 +179,55 @@ been through a review of its own, but the rule partition on this floorplan has p
        sides, so that no cut is blocked over more than 16.7 um.
      - Global and detailed route of the rule partition (run rules-fp-9), and its whole sign-off run
        (rules-final-2)
+
+Review of the changed plan
+==========================
+
+The third review took three cases against the plan as changed since the RTL freeze. Each was run on the frozen RTL
+with the test named in the last column. DR-21 is still open: its run fails on the frozen RTL and stays out of the
+sign-off list until the fix is merged.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-20
+     - A parser sends a field's descriptor only once the word holding the field's last byte has been accepted. With
+       a request line of 80 bytes, which ends in word 2, the port's word skid takes words 0 and 1 and drops ready,
+       the steering waits for descriptor 0 to start the message, and the parser waits for word 2. The interface
+       let descriptors trail their words by any amount.
+     - high
+     - The design is not changed. The interface now asks that each stream be offered without waiting for a
+       transfer on the other, and states that the block takes at most two items of a message on one stream
+       before the first item of that message on the other. In the held starts, 41 of 48 (seed 1) and 42 of 48
+       (seed 2) stalled at two items and the rest were taken whole. A scratch copy of the bench whose trailing
+       stream waits for a third item hangs port 0 with 2 of 7 words taken.
+     - ``+test=random +seed=1`` and ``+seed=2``: message starts held on one stream in both orders, then every
+       message checked against the model
+   * - DR-21
+     - Event 0 is pulsed by the lane when its last word enters the top's two-entry egress skid. With
+       ``egr0_tready`` held at 0 the counter therefore counts messages that have not left the block, while the
+       interface counts only messages whose last word is accepted on egress.
+     - low
+     - Open. Event 0 is to be counted at the top from the handshake of ``egr{n}`` (valid, ready and TLAST), on
+       another branch. On the frozen RTL event 0 of lane 0 reads 2 with no message out (core cycle 540) and 3
+       with one out (cycle 660), against 0 and 1. A scratch copy with that one-line change passes the run and all
+       twelve runs of the sign-off list.
+     - ``+test=egress_events``, run by ``make bench-open``
+   * - DR-22
+     - The documents gave the pipeline flop after the core reset synchronizer to the partitions only, so the
+       top's ingress skid ready could rise one edge before the stated sixth edge and take a transfer on the sixth.
+     - low
+     - The case is wrong for the RTL: ``hrw_top`` has its own pipeline flop for the north strip and one for each
+       side strip, so every core flop leaves reset on the fifth edge. The specification (Clocks, resets and
+       modes; Resets, Minimum lengths) and the interface (Resets seen at the ports) now say so and give the last
+       and first transfer of each port. Scratch copies of the RTL with the side strips on the synchronizer output,
+       and with one synchronizer stage less, fail the run (first stream transfer on edge 6, first AHB address
+       phase on edge 4).
+     - ``+test=resets``: every stream port and the AHB port offer a transfer in every cycle around a core reset,
+       an ``hresetn`` and both
