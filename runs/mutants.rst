@@ -2,8 +2,105 @@
 Mutants
 =======
 
-The sign-off command draws 30 mutants over all modules and 20 more in control logic at each level and runs the
-twelve bench runs against each. The bars are 85% and 70%. The first runs were made on commit 803b909 (top) and on
+The sign-off command draws 30 mutants over all modules and 20 more in control logic at each level, runs the twelve
+bench runs of the sign-off list against each, and asks for 26 of 30 and 14 of 20. The draw follows the RTL's text,
+so the same mutants are drawn while the RTL is frozen.
+
+Frozen RTL
+==========
+
+The first runs were made on commit 4a4fd9f (runs so-mut-lane-before, so-mut-rules-before and so-mut-top-before,
+the top from a clean export of that commit), and the second on commit 0d029a2 (runs so-mut-lane, so-mut-rules and
+so-mut-top, from a clean export), each with ``signoff run signoff/LEVEL.toml --only mutants``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - All, 4a4fd9f
+     - Control, 4a4fd9f
+     - All, 0d029a2
+     - Control, 0d029a2
+   * - hrw_top
+     - 27 of 30
+     - 19 of 20
+     - 27 of 30
+     - 19 of 20
+   * - hrw_lane
+     - 27 of 30
+     - 20 of 20
+     - 27 of 30
+     - 20 of 20
+   * - hrw_rules
+     - 27 of 30
+     - 19 of 20
+     - 28 of 30
+     - 19 of 20
+
+The lane passes with one mutant to spare on the frozen RTL, because its mutant 20 of the earlier runs (the edit
+queue's head after a pop) has since been proved equivalent and redrawn. The rule partition's draw holds one mutant set
+aside for touching only a RAM's pins, also redrawn.
+
+Rule partition mutant 22 makes the third port in priority order skip the first bank of the rotated bank order, so
+that a port whose only free bank is that one gets no grant in that cycle. It survived the rate check added first,
+which puts every lane on bank 0 (0.962 lookups per cycle measured, at least 0.9 asked), because there the first two
+ports always take the bank. The contention run now sends 256 lone one-word messages, one field each, from every port
+to every bank in each of the 16 phases of the port and bank orders. An uncontended lookup takes exactly six cycles,
+so every one of them must take the same time from ingress to egress, 21 cycles on the frozen RTL. A scratch copy
+with the mutant took 22 cycles in some phases, and the sign-off's own run of mutant 22 is now caught.
+
+The new tests add about 2.5 s to the twelve runs in Verilator (13.0 s against 10.6 s for the runs one after another
+on one thread), well inside the 40 s that the sign-off allows them.
+
+Survivors left
+--------------
+
+None of these is proved by the sign-off's own prover, which gives up after about a minute on these levels.
+
+* Lane 15 and top 98 remove or invert the reset of the lane's "stream cut" flags, which decide only what the lane
+  drops when the message numbers at its two heads are two apart. The lane never sees such a gap. It is reset on the
+  same edge as the steering unit, and the steering unit hands it whole messages, words and descriptors of one
+  message at a time, from first-marked items with equal numbers. Every start in the lane therefore finds a gap of 0
+  and the flags are never read, whatever they hold.
+* Lane 27 clears the first mark of every descriptor passed to the fetch. The fetch stores that bit in its result
+  entry and hands it to the edit, which uses it only in an assertion, and the mutants are built without
+  assertions. No output depends on it.
+* Rule partition 27 and top 14 change what the lane receives and never reads: bit 49 of the rule word (bit 5 of the
+  string row, left out by the lane as the interface document's section Rule word allows) and the string word of a
+  miss or of a keep or delete rule. The lane uses the string only through the inserted length, which is 0 unless the
+  rule hits with action 2, 3 or 4, and the original logic selects the string in exactly that case.
+* Rule partition 99 drops the refill of the last entry of lane 1's request buffer, which happens only when a request
+  arrives at a full buffer in a cycle that also pops. The lane launches a request only with a copy of ready three
+  edges old, and ready is high only while at most one entry is held after the edge, so at most three entries are
+  held when a request arrives and the last entry is never refilled.
+* Rule partition 6 inverts the clock of the gate of entry 3 of lane 2's request buffer. The entry then takes the
+  same value half a cycle earlier. By the argument for 99 it is written only in a cycle without a pop, and it is
+  read only by a pop, so no edge ever reads it in the half cycle in which the two differ.
+* Top 7 keeps ``u_table.waiting`` set, so that any done pulse acknowledges the table handshake. A done pulse
+  without an operation comes only from an operation abandoned by ``hresetn``. It arrives five core cycles after the
+  rule partition accepted it, while the core half of the handshake is still held in reset for the 20 ns minimum
+  that the interface asks of ``hresetn``, so it is never seen.
+* Lane 11 is left open. It issues an empty second step for a segment whose insertion is followed at the same
+  position by the next edit. The bytes and the planner cycles that the specification gives are the same, but the
+  step holds an egress credit for a few cycles. A scratch run with insert-after and delete rules side by side in
+  every word showed some output words leaving one cycle earlier and others one cycle later, with egress ready in
+  every cycle. The bench has no cycle-exact reference for egress timing, and no rule of the specification fixes it,
+  so no check of ours can tell the two apart.
+* Top 24 is left open. It holds bit 20 of lane 3's event 7 counter at 0, which shows only after 1,048,576 events.
+  An event counts at most once per cycle, and the bench runs the top at about 16,000 core cycles per second in
+  Verilator (the actions run takes 5,000 cycles in 0.32 s), so one such run takes over a minute against 40 s for all
+  twelve runs, each repeated for every mutant. The counters are part of the top's own logic, which has no bench of
+  its own.
+
+What went wrong on the way: the first top run on 4a4fd9f built the bench after the new tests had been started in the
+working tree, so it was made again from a clean export. The first runs of the new bench failed to build in the
+sign-off, whose split C++ did not take the new ``fork ... join`` blocks, fixed in 09b4b06. The lane run on 0d029a2
+with three threads stopped without a verdict and was made again with one.
+
+Before the RTL freeze
+=====================
+
+The first runs were made on commit 803b909 (top) and on
 the working tree before 7e50d9b (partitions); the second on 7e50d9b, after the tests below were added.
 
 .. list-table::
@@ -50,4 +147,4 @@ Survivors left, with the reason that no port test catches them (none of these is
 * rules 6, 22, 99: clock-gate polarity, grant order and buffer refill, which change only timing or order in a
   zero-delay simulation.
 
-The lane passes with no margin: one more survivor there fails its bar.
+At the time the lane passed with no margin.
