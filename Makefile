@@ -61,21 +61,21 @@ model-check:
 	$(MODEL_CHECK_DIR)/obj/Vhrw_model_check | tee $(MODEL_CHECK_DIR)/run.log
 	grep -Eq "^[0-9]+ passed, 0 failed" $(MODEL_CHECK_DIR)/run.log
 
-# Bench runs kept out of the sign-off list because they fail on the frozen RTL, each with the design review entry
-# that it belongs to. The target passes only when every one of them passes.
-BENCH_OPEN_DIR = $(BUILD_DIR)/bench_open
-BENCH_OPEN_RUNS = egress_events
-.PHONY: bench-open
-bench-open:
-	@mkdir -p $(BENCH_OPEN_DIR)
-	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -j $(THREADS) --Mdir $(BENCH_OPEN_DIR)/obj \
+# Bench runs beyond the twelve that the sign-off command takes, each named in the design review entry that
+# it belongs to. The target passes only when every one of them passes.
+BENCH_EXTRA_DIR = $(BUILD_DIR)/bench_extra
+BENCH_EXTRA_RUNS = egress_events
+.PHONY: bench-extra
+bench-extra:
+	@mkdir -p $(BENCH_EXTRA_DIR)
+	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -j $(THREADS) --Mdir $(BENCH_EXTRA_DIR)/obj \
 	    --top-module hrw_tb -o bench -Itb $(RTL_FILES) $(MODEL_FILES) model/hrw_model_pkg.sv tb/hrw_axis_check.sv \
-	    tb/hrw_ahb_check.sv tb/hrw_tb.sv > $(BENCH_OPEN_DIR)/build.log 2>&1
-	@failed=0; for run in $(BENCH_OPEN_RUNS); do \
-	  $(BENCH_OPEN_DIR)/obj/bench +test=$$run +period_ns=1.0 +verilator+error+limit+100 > $(BENCH_OPEN_DIR)/$$run.log 2>&1; \
-	  if [ "$$(grep -E '^BENCH (PASS|FAIL)' $(BENCH_OPEN_DIR)/$$run.log | tail -1)" = "BENCH PASS" ]; then \
-	    echo "pass +test=$$run"; else echo "FAIL +test=$$run (see $(BENCH_OPEN_DIR)/$$run.log)"; \
-	    grep '^BENCH FAIL' $(BENCH_OPEN_DIR)/$$run.log | sed 's/^/  /'; failed=1; fi; \
+	    tb/hrw_ahb_check.sv tb/hrw_tb.sv > $(BENCH_EXTRA_DIR)/build.log 2>&1
+	@failed=0; for run in $(BENCH_EXTRA_RUNS); do \
+	  $(BENCH_EXTRA_DIR)/obj/bench +test=$$run +period_ns=1.0 +verilator+error+limit+100 > $(BENCH_EXTRA_DIR)/$$run.log 2>&1; \
+	  if [ "$$(grep -E '^BENCH (PASS|FAIL)' $(BENCH_EXTRA_DIR)/$$run.log | tail -1)" = "BENCH PASS" ]; then \
+	    echo "pass +test=$$run"; else echo "FAIL +test=$$run (see $(BENCH_EXTRA_DIR)/$$run.log)"; \
+	    grep '^BENCH FAIL' $(BENCH_EXTRA_DIR)/$$run.log | sed 's/^/  /'; failed=1; fi; \
 	done; exit $$failed
 
 # The whole design elaborated with two rule lookups per lane, from a copy of the package

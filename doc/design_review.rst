@@ -184,8 +184,8 @@ Review of the changed plan
 ==========================
 
 The third review took three cases against the plan as changed since the RTL freeze. Each was run on the frozen RTL
-with the test named in the last column. DR-21 is still open: its run fails on the frozen RTL and stays out of the
-sign-off list until the fix is merged.
+with the test named in the last column. DR-21 failed there and is fixed in the RTL. Its run stays outside the sign-off
+command's list of twelve bench runs, which is full, and runs in CI through ``make bench-extra``.
 
 .. list-table::
    :header-rows: 1
@@ -214,11 +214,11 @@ sign-off list until the fix is merged.
        ``egr0_tready`` held at 0 the counter therefore counts messages that have not left the block, while the
        interface counts only messages whose last word is accepted on egress.
      - low
-     - Open. Event 0 is to be counted at the top from the handshake of ``egr{n}`` (valid, ready and TLAST), on
-       another branch. On the frozen RTL event 0 of lane 0 reads 2 with no message out (core cycle 540) and 3
-       with one out (cycle 660), against 0 and 1. A scratch copy with that one-line change passes the run and all
-       twelve runs of the sign-off list.
-     - ``+test=egress_events``, run by ``make bench-open``
+     - Fixed (commit 23e9745): event 0 is counted at the top from the handshake of ``egr{n}`` (valid, ready and
+       TLAST), the strobe that already lowers the steering counts. On the RTL before the fix, event 0 of lane 0
+       read 2 with no message out (core cycle 540) and 3 with one out (cycle 660), against 0 and 1. With the fix
+       the run passes, and so do the twelve runs of the sign-off list.
+     - ``+test=egress_events``, run by ``make bench-extra``
    * - DR-22
      - The documents gave the pipeline flop after the core reset synchronizer to the partitions only, so the
        top's ingress skid ready could rise one edge before the stated sixth edge and take a transfer on the sixth.

@@ -51,6 +51,9 @@ done
 # The same runs in four-state simulation
 step bench_four_state make bench-four-state
 
+# Bench runs beyond the sign-off command's list
+step bench_extra make bench-extra
+
 # No control output unknown after reset, at every level, and the check failing on a lane without one reset
 step reset_unknown make reset-x
 step reset_unknown_case make reset-x-case
