@@ -69,9 +69,31 @@ dict for {name net} $touched {
     }
 }
 global_route -end_incremental
-detailed_route -output_drc $::env(REPORTS_DIR)/${stage}_drc.rpt \
+set route_arguments [list -output_drc $::env(REPORTS_DIR)/${stage}_drc.rpt \
     -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
-    -droute_end_iter 64 -verbose 1
+    -droute_end_iter 64 -verbose 1]
+detailed_route {*}$route_arguments
+
+# Markers left by the router: at the top, thousands of hold cells in the strips left 13 after the
+# first route. The router goes on from the standing wires, at most twice.
+proc route_markers {report} {
+    set markers 0
+    set file [open $report]
+    while {[gets $file line] >= 0} {
+        if {[string match violation* $line]} {
+            incr markers
+        }
+    }
+    close $file
+    return $markers
+}
+set markers [route_markers $::env(REPORTS_DIR)/${stage}_drc.rpt]
+for {set attempt 1} {$markers > 0 && $attempt <= 2} {incr attempt} {
+    puts "Routing rule markers: $markers, routing again"
+    detailed_route {*}$route_arguments
+    set markers [route_markers $::env(REPORTS_DIR)/${stage}_drc.rpt]
+}
+puts "Routing rule markers: $markers"
 
 write_db $::env(STAGE_OUTPUT)
 

@@ -59,6 +59,10 @@ export CTS_MAX_SKEW = 10
 # flops' mean less this much (ps). At 60 ps, 422 of the 570 RAM input pins still needed
 # hold buffers (600 in all); at 90 ps, 338 buffers.
 export RAM_CLOCK_ADVANCE = 90
+# Hung straight on the earlier trunk nets, the three RAM clock pins loaded them, and the registers below
+# came up to 62.7 ps after the mean, over the 50 ps port skew limit (235 of 2,328 port registers, run
+# closure-3). Each RAM clock now has a buffer of its own at the trunk's driver.
+export RAM_CLOCK_BUFFER = BUFx8_ASAP7_75t_L
 
 # Repair after the clock tree, at both corners
 export SLEW_MARGIN = 10
