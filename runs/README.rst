@@ -9,6 +9,9 @@ commit, or of the time before it. Runs on a commit were made with ``make BUILD_D
 commit; the others ran on the working tree of the time, before the named commit. The release run (release-1) is
 ``make signoff`` on a clean checkout of its commit, and release-2 a whole sign-off run of the top on its build; the
 scan order trial (scan-order-1) ran on a copy of its commit with the trial's changes, which are not in the flow.
+The closure runs (closure-N) are ``make final-LEVEL`` on the named commit in a build folder of their own, and the
+lane-util runs the same on a copy of commit af95a8a with the changes named; from closure-1 on, the timing figures
+are the flow's on the sign-off extraction (``runs/extraction.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -494,3 +497,135 @@ scan order trial (scan-order-1) ran on a copy of its commit with the trial's cha
      - 58,643 (34,527 placed)
      - 137,923
      - size_rule
+   * - extraction-1
+     - c80357b
+     - hrw_lane
+     - parasitics of release-1's layout, layout tool against OpenROAD
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - extraction
+   * - closure-1
+     - af95a8a
+     - hrw_lane
+     - GDS, scan reorder, OpenROAD extraction, last repair
+     - +40.2
+     - 0
+     - +10.8
+     -
+     - 0
+     - 37,270
+     - 21,426
+     - closure
+   * - closure-1
+     - af95a8a
+     - hrw_rules
+     - GDS
+     - +54.3
+     - 0
+     - +11.1
+     -
+     - 0
+     - 18,060
+     - 20,928
+     - closure
+   * - closure-1
+     - af95a8a
+     - hrw_top
+     - GDS; sign-off slack 72 of 72, electrical 1 net over slew
+     - +14.6
+     - 0
+     - +10.0
+     -
+     - 0
+     - 62,075
+     - 137,923
+     - closure
+   * - lane-util-1
+     - af95a8a with hold margins -0.1 ps
+     - hrw_lane
+     - GDS, 49.41%
+     - +50.3
+     - 0
+     - +10.4
+     -
+     - 0
+     - 36,999
+     - 21,426
+     - closure
+   * - lane-util-2
+     - as lane-util-1, setup margin 20 ps, area recovery
+     - hrw_lane
+     - GDS, 49.24%
+     - +18.8
+     - 0
+     - +8.9
+     -
+     - 0
+     - 36,970
+     - 21,426
+     - closure
+   * - lane-util-3
+     - as lane-util-1, RAM clocks 90 ps early, skew 10 ps
+     - hrw_lane
+     - GDS, 49.43%
+     - +64.7
+     - 0
+     - +8.1
+     -
+     - 0
+     - 36,965
+     - 21,426
+     - closure
+   * - closure-2
+     - 15cfea4
+     - hrw_top
+     - GDS; sign-off slack 72 of 72, electrical 1 net over slew
+     - +1.4
+     - 0
+     - +7.9
+     -
+     - 0
+     - 61,645
+     - 137,923
+     - closure
+   * - closure-3
+     - d0fb7de
+     - hrw_lane
+     - GDS, 49.43%
+     - +50.2
+     - 0
+     - +10.2
+     -
+     - 0
+     - 37,000
+     - 21,426
+     - closure
+   * - closure-3
+     - d0fb7de
+     - hrw_rules
+     - GDS, 55.65%
+     - +42.8
+     - 0
+     - +12.0
+     -
+     - 0
+     - 17,383
+     - 20,928
+     - closure
+   * - closure-3
+     - d0fb7de
+     - hrw_top
+     - GDS, 13 router markers left
+     - +4.0
+     - 0
+     - +5.5
+     -
+     - 13
+     - 69,717
+     - 137,923
+     - closure

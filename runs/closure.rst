@@ -1,0 +1,203 @@
+========================================
+Closure at 1.0 GHz: hold and utilization
+========================================
+
+The release run (release-1, commit c80357b) passed the sign-off command at every level, but the layouts carried
+12,013 hold buffers in each lane, 2,332 in the rule partition and 20,649 at the top, and both partitions missed
+their utilization after routing (52.08% and 56.03% against 48% and 55% within one point). The top's test-mode
+hold had passed only with a margin that covered a difference between the flow's extraction and sign-off's.
+The runs below are ``make final-LEVEL`` in a build folder of their own on the commits named (``runs/README.rst``).
+
+Hold buffers by class
+=====================
+
+``scripts/hold_buffers.tcl`` classes each hold buffer (instances named ``hold*``) by the pin at the end of its
+chain of buffers: a scan input, a path from an input port, a RAM input, a D pin behind a clock gate or on a free
+clock, a synchronizer (crossing), a partition pin at the top, or a logic gate (other).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Lane, release-1
+     - Lane, closure-3
+     - Rules, release-1
+     - Rules, closure-3
+     - Top, release-1
+     - Top, closure-3
+   * - scan input
+     - 9,761
+     - 413
+     - 372
+     - 31
+     - 3,192
+     - 469
+   * - input port
+     - 1,003
+     - 1,381
+     - 604
+     - 578
+     - 3,596
+     - 6,927
+   * - RAM input
+     - 603
+     - 380
+     - 1,264
+     - 619
+     -
+     -
+   * - D behind clock gate
+     - 105
+     - 62
+     - 22
+     - 42
+     - 4,684
+     - 8,998
+   * - D, free clock
+     - 262
+     - 377
+     - 3
+     - 13
+     - 156
+     - 419
+   * - crossing
+     -
+     -
+     -
+     -
+     - 433
+     - 1,188
+   * - partition output, output port
+     -
+     -
+     -
+     -
+     - 7,988
+     - 11,126
+   * - logic gate (other) and mixed
+     - 279
+     - 600
+     - 67
+     - 60
+     - 600
+     - 2,769
+   * - total
+     - 12,013
+     - 3,213
+     - 2,332
+     - 1,343
+     - 20,649
+     - 31,896
+
+Scan inputs. The chains were stitched by location after global placement, before the tree existed, so nearly
+every step from one scan flop to the next ran between two leaf nets (``runs/scan_order.rst``). The flow now
+reorders every chain leaf net by leaf net right after the tree (``flow/scan_reorder.tcl``, at every level and on the
+top's own chains), keeping each chain's flops and ends and the rule that no chain ends on a synchronizer's first
+stage. In the lane 764 of 12,435 steps still cross between leaf nets, and the scan-input hold buffers fell from
+9,761 to 413. The scan flush passes on every chain of the partitions of closure-3.
+
+RAM inputs. Each RAM clock pin hangs on a tree net earlier than the flops' mean arrival. At 60 ps, 422 of the
+lane's 570 RAM input pins still needed buffers; at 90 ps the lane's count fell to 338 (lane-util-3) and the rule
+partition's from 1,249 to 619 (closure-3). Hung straight on the earlier trunk nets, the lane's three RAM clock pins
+then loaded them, and the port registers below came up to 62.7 ps after the mean at sign-off, over the 50 ps limit
+(235 of 2,328 port registers, closure-3). The rule partition had met the same fault before and drives each RAM clock
+through a buffer of its own; the lane now does too (closure-4).
+
+Input ports. The partition port budgets give 0 ps of minimum input delay from the mean clock arrival, and a port
+register clocked after the mean needs the difference, its hold time and the hold uncertainty in buffers. This is
+now the lane's largest class. The sign-off command holds port registers within 50 ps of the mean, which leaves
+this class as it is; it stays open.
+
+The top. Its classes grew from release-1 to closure-3 in every class but the scan inputs. The global route stage
+inserts 9,500 to 12,300 of them for 1,700 to 2,000 endpoints, and the last repair thousands more for the test modes
+(below). They follow the partitions' timing views: with the closure-1 views the top held 23,746, with the
+closure-3 views 31,896. We have not traced the class to its cause yet; the likely one is the top's tree against
+the clock latencies that the partitions' views give, and the egress registers in the side strips, which are
+clocked about 100 ps before the mean (the top's worst setup path, ``egr3_tready`` into an egress entry, carries
+two hold cells). The top has no utilization target, and its routing stays clean only after a second pass of the
+router (below). It is listed as open.
+
+Test-mode hold and the extraction
+=================================
+
+The flow's parasitics now come from OpenROAD's extractor, whose SPEF equals sign-off's (``runs/extraction.rst``).
+The top's former test-mode stages (capture constraints, one corner a session, 10 ps of margin) are replaced by a
+last repair at every level (``flow/last_hold.tcl``). It loads func, shift and capture at the slow and fast corners
+in one session on those parasitics, mends slew and capacitance, and repairs hold. ``repair_timing -hold`` keeps no
+change that takes any mode's setup below the 5 ps margin, functional setup at the slow corner included, so the
+case of the scan order trial cannot recur: there the fast-corner test-mode stage sized a BUFx12f on
+``ing1_hdr_tuser[0]`` down to HB1xp67 (-20 ps of functional setup) and buffered the ``egr0_tready`` paths into the
+egress clock-gate enables (-8.3 ps), because it saw neither the slow corner nor the functional mode.
+
+Top, closure-1 (commit af95a8a), from the last repair's own report:
+
+.. code-block:: text
+
+   before func     slow  setup_wns_ps     15.1  hold_wns_ps    25.2
+   before func     fast  setup_wns_ps    216.2  hold_wns_ps     6.2
+   before capture  slow  setup_wns_ps   4408.5  hold_wns_ps   -78.9  hold_tns_ps -16239.2
+   before capture  fast  setup_wns_ps   5011.9  hold_wns_ps   -52.0  hold_tns_ps -11597.0
+   Found 595 endpoints with hold violations. Resized 542 instances. Inserted 4866 hold buffers.
+   after  func     slow  setup_wns_ps     13.8  hold_wns_ps    32.5
+   after  capture  slow  setup_wns_ps   4060.7  hold_wns_ps    32.5
+   after  capture  fast  setup_wns_ps   4842.3  hold_wns_ps    10.0
+
+Sign-off on that layout (``--only slack,electrical,clocks``) passed all 72 slack items, the test modes included,
+and failed electrical on one net: ``u_rules/tbl_status[0]`` at 322.3 ps of slew against 320 at the slow corner.
+The last repair then got ``repair_design`` on the sign-off extraction (closure-2), which could not mend it: the
+rule partition's output buffer stood 147 um from its pin, inside the partition. Each partition's constraints now
+hold its outputs to the 320 ps limit that the top applies to the partition's pins (closure-3). That cost the rule
+partition 157 cells (56.02%, over its band), which its RAM clock advance and the repairs without narrow padding
+won back (55.65%).
+
+In closure-3 the top's last repair added 7,400 hold buffers, and its detailed route left 13 markers after 64
+iterations. The router now goes on from its standing wires while markers remain, twice at most.
+
+Lane utilization, three attempts
+================================
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Change
+     - Cells after routing
+     - Utilization
+     - Setup (ps, flow)
+     - Hold (ps, flow)
+   * - closure-1
+     - scan reorder, sign-off extraction, last repair in every mode
+     - 37,270
+     - 49.48%
+     - +40.2
+     - +10.8
+   * - lane-util-1
+     - repairs before the last aim just under 0 ps of hold, which leaves out the narrow padding
+     - 36,999
+     - 49.41%
+     - +50.3
+     - +10.4
+   * - lane-util-2
+     - as 1, setup margin 20 ps after the tree and area recovery in the routed repair
+     - 36,970
+     - 49.24%
+     - +18.8
+     - +8.9
+   * - lane-util-3
+     - as 1, RAM clocks 90 ps early and a skew bound of 10 ps
+     - 36,965
+     - 49.43%
+     - +64.7
+     - +8.1
+   * - closure-4
+     - as 3, outputs held to 320 ps of slew, a buffer for each RAM clock
+     - 37,031
+     - 49.41%
+     - +34.8
+     - +10.5
+
+The band is 48% within one point, so 49.0% at most. Of the 7,050 um2 of cells, the 12,439 scan flops take
+4,534 (64%), the logic 1,934, hold buffers 209, repair buffers 159, the clock tree 124 and port buffers 69; taps add
+73. Attempt 2 bought 0.17 points with 31 ps of setup, which the 1.04 GHz revision needs, so it was not kept. The
+miss stays in ``signoff/pending``: what limits it is the flops' area in an outline sized at placement (47.65%), and
+the hold buffers on input port paths that the port budgets call for.
