@@ -1135,6 +1135,70 @@ Top ports
 Crossings between ``hclk`` and ``core_clk`` are bounded by ``set_max_delay -ignore_clock_latency`` of 1.0 ns,
 with ``set_false_path -hold``. We do not use clock groups in the functional mode, so all crossings keep a bound.
 
+Constraints of the 1.04 GHz revision
+------------------------------------
+
+The revision runs the same netlist with ``core_clk`` at 1.04 GHz, a period of 961.5 ps. Its constraints are those
+of the base with only that period changed, so every budget that is written as a share of the period follows it.
+Setup uncertainty stays at 30 ps. Three percent of 961.5 ps would be 28.8 ps, but 30 ps is the floor of the locked
+limits, so we keep it. Hold uncertainty stays at 10 ps. ``hclk`` keeps 400 MHz, and the shift and capture modes
+keep 10 ns on both clocks, so their constraints are the base's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Quantity
+     - Share
+     - Base (ps)
+     - Revision (ps)
+   * - ``core_clk`` period
+     -
+     - 1000.0
+     - 961.5
+   * - Setup uncertainty, ``core_clk``
+     - 3%, at least 30 ps
+     - 30.0
+     - 30.0
+   * - Hold uncertainty
+     -
+     - 10.0
+     - 10.0
+   * - Partition ports, delay outside
+     - 60%
+     - 600.0
+     - 576.9
+   * - Partition ports, time inside
+     - 40%
+     - 400.0
+     - 384.6
+   * - Parser ports (``ing*``)
+     - 40%
+     - 400.0
+     - 384.6
+   * - Egress scheduler ports (``egr*``)
+     - 50%
+     - 500.0
+     - 480.8
+   * - Other ``core_clk`` ports of the top
+     - 40%
+     - 400.0
+     - 384.6
+   * - AHB-Lite ports, of ``hclk``
+     - 45%
+     - 1125.0
+     - 1125.0
+   * - Crossings between the clocks
+     -
+     - 1000.0
+     - 1000.0
+
+A path between two registers loses 38.5 ps against the base, and a path through a partition port loses 40% of
+that, 15.4 ps. The crossing bound stays at 1.0 ns, the most that the locked limits allow. It is not a share of
+either period, because a crossing word is held until its toggle has passed a synchronizer, which takes at least
+two cycles of the receiving clock. The revision's SDC of each level and mode is written from the base's by
+``make revision-constraints``, which replaces the functional period and nothing else.
+
 Clock tree
 ----------
 
