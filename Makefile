@@ -32,7 +32,8 @@ help:
 
 # Levels
 # Each level target runs this Makefile again with LEVEL set, which brings in the level's settings.
-LEVEL_TARGETS = lint synth synth-rl2 place cts grt route eco final picture abstract report checks equivalence equivalence-final \
+# eco-LEVEL is the revision's round (eco/eco.mk); the base's routed repair stage is make LEVEL=... eco.
+LEVEL_TARGETS = lint synth synth-rl2 place cts grt route final picture abstract report checks equivalence equivalence-final \
     check-floorplan
 $(foreach target,$(LEVEL_TARGETS),$(addprefix $(target)-,$(LEVELS))):
 	$(MAKE) LEVEL=$(lastword $(subst -, ,$@)) $(patsubst %-$(lastword $(subst -, ,$@)),%,$@)
@@ -299,3 +300,6 @@ equivalence-final: $(PNR_DIR)/6_final.odb
 	$(call stage_equivalence,6_final)
 
 endif
+
+# The 1.04 GHz timing-ECO revision on the routed base
+include eco/eco.mk

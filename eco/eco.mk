@@ -1,0 +1,165 @@
+# The 1.04 GHz revision: its constraints, the base's margins at its clock, and timing-ECO rounds
+
+REVISION = r104
+REVISION_NAME = 1.04 GHz
+REVISION_PERIOD_PS = 961.5
+REVISION_MODES = func shift capture
+revision_sdc = constraints/$(1).$(2).$(REVISION).sdc
+
+# Base layouts, as the base flow leaves them; another folder of the same form may stand in.
+ECO_BASE ?= $(BUILD_DIR)/pnr
+ECO_COMMIT = $(shell git describe --always --dirty)
+ECO_BASE_COMMIT ?= $(ECO_COMMIT)
+ECO_DIR = $(BUILD_DIR)/eco
+MARGINS_DIR = $(ECO_DIR)/margins
+SIGNOFF_JOBS ?= 4
+
+# Constraints
+REVISION_SDC_FILES = $(foreach level,$(LEVELS),$(foreach mode,$(REVISION_MODES),$(call revision_sdc,$(level),$(mode))))
+
+.PHONY: revision-constraints
+revision-constraints: $(REVISION_SDC_FILES)
+
+constraints/%.$(REVISION).sdc: constraints/%.sdc eco/revision_sdc.sh
+	eco/revision_sdc.sh $< $(REVISION_PERIOD_PS) "$(REVISION_NAME)" > $@
+
+# Margins of the base at the revision's clock
+# The partitions come first, since the top is timed with their views at the revision.
+ifndef LEVEL
+.PHONY: revision-margins
+revision-margins: $(REVISION_SDC_FILES)
+	$(MAKE) margins-hrw_lane
+	$(MAKE) margins-hrw_rules
+	$(MAKE) margins-hrw_top
+	$(PYTHON_EXE) eco/margins_record.py --commit $(ECO_COMMIT) --base-commit $(ECO_BASE_COMMIT) \
+	    $(foreach level,$(LEVELS),$(level)=$(BUILD_DIR)/signoff/margins_$(level):$(ECO_BASE)/$(level)/6_final.def) \
+	    > runs/revision_margins.rst
+endif
+
+ECO_LEVEL_TARGETS = eco margins eco-check eco-signoff eco-equivalence
+$(foreach target,$(ECO_LEVEL_TARGETS),$(addprefix $(target)-,$(LEVELS))):
+	$(MAKE) LEVEL=$(lastword $(subst -, ,$@)) revision-$(patsubst %-$(lastword $(subst -, ,$@)),%,$@)
+
+ifdef LEVEL
+ECO_BASE_DIR = $(ECO_BASE)/$(LEVEL)
+ECO_LEVEL_DIR = $(ECO_DIR)/$(LEVEL)
+MARGINS_LEVEL_DIR = $(MARGINS_DIR)/$(LEVEL)
+ECO_SDC = $(call revision_sdc,$(LEVEL),func)
+ECO_MODE_SDC = $(foreach mode,$(REVISION_MODES),$(mode) $(call revision_sdc,$(LEVEL),$(mode)))
+ECO_CONFIG = signoff/$(LEVEL)_eco.toml
+
+# Libraries
+# The base's LVT cells with their SLVT twins. A top takes its partitions' views at the revision,
+# from the rounds' folders or, for the margins, from the base layouts.
+slvt = $(subst _LVT_,_SLVT_,$(1))
+SLVT_LEF = $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+SLVT_GDS = $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
+revised_views = $(foreach partition,$(PARTITIONS),$(1)/$(partition)/$(partition)_$(2).lib)
+ECO_LIB_FILES = $(WC_LIB_FILES) $(call slvt,$(WC_LIB_FILES)) $(MACRO_LIBS) $(call revised_views,$(ECO_DIR),slow)
+ECO_FAST_LIB_FILES = $(BC_LIB_FILES) $(call slvt,$(BC_LIB_FILES)) $(MACRO_LIBS) $(call revised_views,$(ECO_DIR),fast)
+ECO_TYPICAL_LIB_FILES = $(TC_LIB_FILES) $(call slvt,$(TC_LIB_FILES)) $(MACRO_LIBS)
+partition_vars = $(foreach partition,$(PARTITIONS),-D $(subst hrw_,,$(partition))=$(1)/$(partition))
+
+# Round settings
+# Swaps keep every wire, so sign-off's parasitics stay exact and a small setup margin serves.
+REVISION_SETUP_MARGIN ?= $(ECO_SETUP_MARGIN)
+REVISION_HOLD_MARGIN ?= $(ECO_HOLD_MARGIN)
+REVISION_CHANGE_SHARE = 0.04
+REVISION_SLVT_SHARE = 0.35
+REVISION_SIZING ?= 1
+
+# Views of a partition at the revision: LEF, and Liberty of each corner in a session of its own
+# $(1): database, $(2): its SPEF, $(3): folder
+define revision_view
+STAGE_INPUT=$(1) ABSTRACT_SPEF=$(2) SDC_FILE=$(3)/views.sdc LIB_FILES="$(4)" ABSTRACT_LIB=$(3)/$(LEVEL)_$(5).lib $(6) \
+    $(PNR) flow/abstract.tcl > $(3)/logs/views_$(5).log 2>&1
+endef
+define revision_views
+mkdir -p $(3)/logs
+grep -v '^set_driving_cell' $(ECO_SDC) > $(3)/views.sdc
+$(call revision_view,$(1),$(2),$(3),$(ECO_LIB_FILES),slow,ABSTRACT_LEF=$(3)/$(LEVEL).lef)
+$(call revision_view,$(1),$(2),$(3),$(ECO_FAST_LIB_FILES),fast)
+$(call revision_view,$(1),$(2),$(3),$(ECO_TYPICAL_LIB_FILES),typical)
+endef
+
+# Margins
+# The base layout is judged as a revision that changed nothing. A failing slack check is the
+# finding here, so only a run that leaves no report or no parasitics fails the target.
+MARGINS_OUT = $(BUILD_DIR)/signoff/margins_$(LEVEL)
+.PHONY: revision-margins
+revision-margins: $(MARGINS_OUT)/report.json
+
+$(MARGINS_OUT)/report.json: $(ECO_BASE_DIR)/6_final.def $(ECO_BASE_DIR)/6_final.odb $(ECO_CONFIG) $(REVISION_SDC_FILES) \
+    $(call revised_views,$(MARGINS_DIR),slow) $(call revised_views,$(MARGINS_DIR),fast) eco/eco.mk
+	rm -rf $(MARGINS_LEVEL_DIR)
+	mkdir -p $(MARGINS_LEVEL_DIR)
+	cp $(ECO_BASE_DIR)/6_final.def $(MARGINS_LEVEL_DIR)/6_final.def
+	cp $(ECO_BASE_DIR)/6_final.def $(MARGINS_LEVEL_DIR)/base.def
+	printf '[frozen]\nexcept = []\nreason = "the base layout, unchanged"\n' > $(MARGINS_LEVEL_DIR)/frozen.toml
+	$(if $(PARTITIONS),,$(call revision_views,$(ECO_BASE_DIR)/6_final.odb,$(ECO_BASE_DIR)/6_final.spef,$(MARGINS_LEVEL_DIR)))
+	signoff run $(ECO_CONFIG) --only parasitics,slack -D eco=$(MARGINS_LEVEL_DIR) $(call partition_vars,$(MARGINS_DIR)) \
+	    -j $(SIGNOFF_JOBS) --out $(MARGINS_OUT) | tee $(MARGINS_LEVEL_DIR)/signoff.log || true
+	test -s $(MARGINS_OUT)/parasitics/SS.spef && test -s $(MARGINS_OUT)/parasitics/FF.spef
+	grep -E "^SIGNOFF (PARTIAL|FAIL)" $(MARGINS_LEVEL_DIR)/signoff.log
+
+# A partition's views of the base at the revision, for the top's margins
+$(MARGINS_DIR)/%_slow.lib $(MARGINS_DIR)/%_fast.lib:
+	$(MAKE) LEVEL=$(notdir $*) revision-margins
+
+# Round
+ECO_SPEF = $(MARGINS_OUT)/parasitics
+ECO_OUTPUT = $(ECO_LEVEL_DIR)/6_final.odb
+.PHONY: revision-eco
+revision-eco: $(ECO_OUTPUT) $(ECO_LEVEL_DIR)/6_final.gds $(if $(PARTITIONS),,$(ECO_LEVEL_DIR)/$(LEVEL).lef)
+
+$(ECO_OUTPUT): $(ECO_BASE_DIR)/6_final.odb $(MARGINS_OUT)/report.json eco/round.tcl eco/eco.mk \
+    $(REVISION_SDC_FILES) $(call revised_views,$(ECO_DIR),slow) $(call revised_views,$(ECO_DIR),fast)
+	mkdir -p $(ECO_LEVEL_DIR)/logs $(ECO_LEVEL_DIR)/reports
+	cp $(ECO_BASE_DIR)/6_final.def $(ECO_LEVEL_DIR)/base.def
+	LIB_FILES="$(ECO_LIB_FILES)" FAST_LIB_FILES="$(ECO_FAST_LIB_FILES)" SLVT_LEF=$(SLVT_LEF) \
+	ECO_BASE_DB=$(ECO_BASE_DIR)/6_final.odb ECO_SPEF_SLOW=$(ECO_SPEF)/SS.spef ECO_SPEF_FAST=$(ECO_SPEF)/FF.spef \
+	ECO_MODE_SDC="$(ECO_MODE_SDC)" ECO_SETUP_TARGET=$(REVISION_SETUP_MARGIN) ECO_HOLD_MARGIN=$(REVISION_HOLD_MARGIN) \
+	ECO_CHANGE_SHARE=$(REVISION_CHANGE_SHARE) ECO_SLVT_SHARE=$(REVISION_SLVT_SHARE) ECO_SIZING=$(REVISION_SIZING) \
+	ECO_SUMMARY=$(ECO_LEVEL_DIR)/round_summary.txt ECO_CHANGES=$(ECO_LEVEL_DIR)/changes.tsv \
+	ECO_FROZEN=$(ECO_LEVEL_DIR)/frozen.toml ECO_REPORTS=$(ECO_LEVEL_DIR)/reports ECO_OUTPUT=$@ \
+	    $(PNR) eco/round.tcl 2>&1 | tee $(ECO_LEVEL_DIR)/logs/round.log
+
+# The stream keeps the kit's layouts, SLVT's too, and a top takes its partitions' revised layouts.
+ECO_GDS_FILES = $(filter-out $(BUILD_DIR)/pnr/%,$(GDS_FILES)) $(SLVT_GDS) \
+    $(foreach partition,$(PARTITIONS),$(ECO_DIR)/$(partition)/6_final.gds)
+ECO_LEFS = $(filter-out $(BUILD_DIR)/pnr/%,$(ADDITIONAL_LEFS)) $(foreach partition,$(PARTITIONS),$(ECO_DIR)/$(partition)/$(partition).lef)
+$(ECO_LEVEL_DIR)/6_final.gds: $(ECO_OUTPUT) $(ECO_GDS_FILES)
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(KLAYOUT_TECH_FILE) \
+	    --output $(ECO_LEVEL_DIR)/klayout.lyt --lef-files $(TECH_LEF) $(SC_LEF) $(SLVT_LEF) $(ECO_LEFS) \
+	    --reference-dir $(ECO_LEVEL_DIR)
+	klayout -zz -rd design_name=$(DESIGN_NAME) -rd in_def=$(ECO_LEVEL_DIR)/6_final.def \
+	    -rd in_files="$(ECO_GDS_FILES)" -rd seal_file="" -rd layer_map="" -rd out_file=$@ \
+	    -rd tech_file=$(ECO_LEVEL_DIR)/klayout.lyt -r $(FLOW_HOME)/util/def2stream.py \
+	    2>&1 | tee $(ECO_LEVEL_DIR)/logs/gds.log
+
+# A revised partition keeps the base's abstract: its LEF must come out the same.
+$(ECO_LEVEL_DIR)/$(LEVEL).lef: $(ECO_OUTPUT) flow/abstract.tcl $(ECO_SDC)
+	$(call revision_views,$(ECO_OUTPUT),$(ECO_LEVEL_DIR)/6_final.spef,$(ECO_LEVEL_DIR))
+	diff $(ECO_BASE_DIR)/$(LEVEL).lef $@ > $(ECO_LEVEL_DIR)/logs/lef.diff || \
+	    { echo "$@ differs from the base's abstract, see $(ECO_LEVEL_DIR)/logs/lef.diff"; rm $@; false; }
+
+$(ECO_DIR)/%_slow.lib $(ECO_DIR)/%_fast.lib:
+	$(MAKE) LEVEL=$(notdir $*) revision-eco
+
+# Sign-off of a round
+# The check takes the groups that judge the round itself; a whole run is the revision's sign-off.
+.PHONY: revision-eco-check revision-eco-signoff
+revision-eco-check: $(ECO_OUTPUT)
+	signoff run $(ECO_CONFIG) --only parasitics,slack,placement,frozen,goals -j $(SIGNOFF_JOBS) \
+	    --out $(BUILD_DIR)/signoff/eco_check_$(LEVEL) | tee $(ECO_LEVEL_DIR)/logs/check.log
+	grep -q "^SIGNOFF PARTIAL" $(ECO_LEVEL_DIR)/logs/check.log
+
+revision-eco-signoff: revision-eco
+	signoff run $(ECO_CONFIG) -j $(SIGNOFF_JOBS)
+
+# Equivalence of the revised netlist with the base's, register by register
+.PHONY: revision-eco-equivalence
+revision-eco-equivalence: $(ECO_OUTPUT)
+	$(call netlist_equivalence,$(realpath $(ECO_LEVEL_DIR))/equivalence,$(ECO_BASE_DIR)/6_final.v,$(ECO_LEVEL_DIR)/6_final.v,\
+	    $(WC_LIB_FILES) $(call slvt,$(WC_LIB_FILES)) $(MACRO_LIBS) $(call revised_views,$(ECO_DIR),slow))
+endif
