@@ -11,7 +11,7 @@ ECO_BASE ?= $(BUILD_DIR)/pnr
 ECO_COMMIT = $(shell git describe --always --dirty)
 ECO_BASE_COMMIT ?= $(ECO_COMMIT)
 ECO_DIR = $(BUILD_DIR)/eco
-MARGINS_DIR = $(ECO_DIR)/margins
+MARGINS_DIR = $(BUILD_DIR)/eco/margins
 SIGNOFF_JOBS ?= 4
 
 # Constraints
@@ -67,6 +67,8 @@ REVISION_HOLD_MARGIN ?= $(ECO_HOLD_MARGIN)
 REVISION_CHANGE_SHARE = 0.04
 REVISION_SLVT_SHARE = 0.35
 REVISION_SIZING ?= 1
+# Fill within this reach of a sized cell (um) makes way for it.
+REVISION_FILL_REACH = 1.0
 
 # Views of a partition at the revision: LEF, and Liberty of each corner in a session of its own
 # $(1): database, $(2): its SPEF, $(3): folder
@@ -84,14 +86,13 @@ endef
 
 # Margins
 # The base layout is judged as a revision that changed nothing. A failing slack check is the
-# finding here, so only a run that leaves no report or no parasitics fails the target.
+# finding here, so only a run whose checks could not judge fails the target.
 MARGINS_OUT = $(BUILD_DIR)/signoff/margins_$(LEVEL)
 .PHONY: revision-margins
 revision-margins: $(MARGINS_OUT)/report.json
 
 $(MARGINS_OUT)/report.json: $(ECO_BASE_DIR)/6_final.def $(ECO_BASE_DIR)/6_final.odb $(ECO_CONFIG) $(REVISION_SDC_FILES) \
-    $(call revised_views,$(MARGINS_DIR),slow) $(call revised_views,$(MARGINS_DIR),fast) eco/eco.mk
-	rm -rf $(MARGINS_LEVEL_DIR)
+    $(call revised_views,$(MARGINS_DIR),slow) $(call revised_views,$(MARGINS_DIR),fast)
 	mkdir -p $(MARGINS_LEVEL_DIR)
 	cp $(ECO_BASE_DIR)/6_final.def $(MARGINS_LEVEL_DIR)/6_final.def
 	cp $(ECO_BASE_DIR)/6_final.def $(MARGINS_LEVEL_DIR)/base.def
@@ -100,7 +101,8 @@ $(MARGINS_OUT)/report.json: $(ECO_BASE_DIR)/6_final.def $(ECO_BASE_DIR)/6_final.
 	signoff run $(ECO_CONFIG) --only parasitics,slack -D eco=$(MARGINS_LEVEL_DIR) $(call partition_vars,$(MARGINS_DIR)) \
 	    -j $(SIGNOFF_JOBS) --out $(MARGINS_OUT) | tee $(MARGINS_LEVEL_DIR)/signoff.log || true
 	test -s $(MARGINS_OUT)/parasitics/SS.spef && test -s $(MARGINS_OUT)/parasitics/FF.spef
-	grep -E "^SIGNOFF (PARTIAL|FAIL)" $(MARGINS_LEVEL_DIR)/signoff.log
+	grep -E "^PASS +parasitics" $(MARGINS_LEVEL_DIR)/signoff.log
+	grep -E "^(PASS|FAIL) +slack" $(MARGINS_LEVEL_DIR)/signoff.log
 
 # A partition's views of the base at the revision, for the top's margins
 $(MARGINS_DIR)/%_slow.lib $(MARGINS_DIR)/%_fast.lib:
@@ -119,7 +121,7 @@ $(ECO_OUTPUT): $(ECO_BASE_DIR)/6_final.odb $(MARGINS_OUT)/report.json eco/round.
 	LIB_FILES="$(ECO_LIB_FILES)" FAST_LIB_FILES="$(ECO_FAST_LIB_FILES)" SLVT_LEF=$(SLVT_LEF) \
 	ECO_BASE_DB=$(ECO_BASE_DIR)/6_final.odb ECO_SPEF_SLOW=$(ECO_SPEF)/SS.spef ECO_SPEF_FAST=$(ECO_SPEF)/FF.spef \
 	ECO_MODE_SDC="$(ECO_MODE_SDC)" ECO_SETUP_TARGET=$(REVISION_SETUP_MARGIN) ECO_HOLD_MARGIN=$(REVISION_HOLD_MARGIN) \
-	ECO_CHANGE_SHARE=$(REVISION_CHANGE_SHARE) ECO_SLVT_SHARE=$(REVISION_SLVT_SHARE) ECO_SIZING=$(REVISION_SIZING) \
+	ECO_CHANGE_SHARE=$(REVISION_CHANGE_SHARE) ECO_SLVT_SHARE=$(REVISION_SLVT_SHARE) ECO_SIZING=$(REVISION_SIZING) ECO_FILL_REACH=$(REVISION_FILL_REACH) \
 	ECO_SUMMARY=$(ECO_LEVEL_DIR)/round_summary.txt ECO_CHANGES=$(ECO_LEVEL_DIR)/changes.tsv \
 	ECO_FROZEN=$(ECO_LEVEL_DIR)/frozen.toml ECO_REPORTS=$(ECO_LEVEL_DIR)/reports ECO_OUTPUT=$@ \
 	    $(PNR) eco/round.tcl 2>&1 | tee $(ECO_LEVEL_DIR)/logs/round.log
@@ -150,12 +152,13 @@ $(ECO_DIR)/%_slow.lib $(ECO_DIR)/%_fast.lib:
 # The check takes the groups that judge the round itself; a whole run is the revision's sign-off.
 .PHONY: revision-eco-check revision-eco-signoff
 revision-eco-check: $(ECO_OUTPUT)
-	signoff run $(ECO_CONFIG) --only parasitics,slack,placement,frozen,goals -j $(SIGNOFF_JOBS) \
-	    --out $(BUILD_DIR)/signoff/eco_check_$(LEVEL) | tee $(ECO_LEVEL_DIR)/logs/check.log
+	signoff run $(ECO_CONFIG) --only parasitics,slack,placement,frozen,goals -D eco=$(ECO_LEVEL_DIR) \
+	    $(call partition_vars,$(ECO_DIR)) -j $(SIGNOFF_JOBS) --out $(BUILD_DIR)/signoff/$(notdir $(ECO_DIR))_check_$(LEVEL) \
+	    | tee $(ECO_LEVEL_DIR)/logs/check.log
 	grep -q "^SIGNOFF PARTIAL" $(ECO_LEVEL_DIR)/logs/check.log
 
 revision-eco-signoff: revision-eco
-	signoff run $(ECO_CONFIG) -j $(SIGNOFF_JOBS)
+	signoff run $(ECO_CONFIG) -D eco=$(ECO_LEVEL_DIR) $(call partition_vars,$(ECO_DIR)) -j $(SIGNOFF_JOBS)
 
 # Equivalence of the revised netlist with the base's, register by register
 .PHONY: revision-eco-equivalence

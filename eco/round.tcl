@@ -2,20 +2,29 @@
 
 set started [clock seconds]
 
-# Libraries and layout
-# Both corners' libraries are read once and bound to the scenes below. The SLVT masters join
-# the base database, which holds the LVT ones only.
+# Layout and libraries
+# The SLVT masters join the base database, which holds the LVT ones only. They must be there
+# before the libraries are read, or their cells are barred for want of a layout. Both corners'
+# libraries are read once and bound to the scenes below.
+read_db $::env(ECO_BASE_DB)
+read_lef $::env(SLVT_LEF)
 foreach lib [lsort -unique [concat $::env(LIB_FILES) $::env(FAST_LIB_FILES)]] {
     read_liberty $lib
 }
-read_db $::env(ECO_BASE_DB)
-read_lef $::env(SLVT_LEF)
 source $::env(SET_RC_TCL)
 set_dont_use $::env(DONT_USE_CELLS)
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
     -clock $::env(MIN_CLOCK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_wire_rc -clock -layer $::env(CLOCK_WIRE_LAYER)
 set block [ord::get_db_block]
+
+# Gaps beside SLVT cells take SLVT fill.
+set fill_cells $::env(FILL_CELLS)
+foreach cell $::env(FILL_CELLS) {
+    if {[regsub {_L$} $cell _SL twin] && [[ord::get_db] findMaster $twin] ne "NULL"} {
+        lappend fill_cells $twin
+    }
+}
 
 # Sign-off's parasitics of the base, one file for each corner
 read_spef -name slow $::env(ECO_SPEF_SLOW)
@@ -67,7 +76,7 @@ proc record_timing {stage} {
 proc counted {inst} {
     set master [$inst getMaster]
     expr {![$master isBlock] && [$master getType] ni {CORE_SPACER CORE_WELLTAP}
-        && [$master getName] ni $::env(FILL_CELLS)}
+        && [$master getName] ni $::fill_cells}
 }
 
 set base_cells 0
@@ -77,7 +86,7 @@ foreach inst [$block getInsts] {
     if {[counted $inst]} {
         incr base_cells
         dict set start_place [$inst getName] [list [$inst getMaster] {*}[$inst getLocation] [$inst getOrient]]
-    } elseif {[[$inst getMaster] getName] in $::env(FILL_CELLS)} {
+    } elseif {[[$inst getMaster] getName] in $fill_cells} {
         dict set start_fill [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
     }
 }
@@ -156,7 +165,7 @@ set changes {}
 set refused {}
 set slvt_cells 0
 foreach inst [$block getInsts] {
-    if {[string match *_SL [[$inst getMaster] getName]]} {
+    if {[counted $inst] && [string match *_SL [[$inst getMaster] getName]]} {
         incr slvt_cells
     }
 }
@@ -221,7 +230,6 @@ if {[worst_slack -max -scene $setup_scene] < $target && $left > 0 && $::env(ECO_
     foreach name [dict keys $frozen_cells] {
         set_dont_touch [get_cells $name]
     }
-    remove_fillers
     global_route -start_incremental
     repair_timing -setup -sequence size -setup_margin $target -skip_last_gasp -skip_placing_again \
         -skip_cell_moves -skip_pin_swap -skip_gate_cloning -skip_buffering -skip_buffer_removal
@@ -254,6 +262,29 @@ if {[worst_slack -max -scene $setup_scene] < $target && $left > 0 && $::env(ECO_
         incr sized
     }
 
+    # Fill is taken out only around the sized cells, so that they find room near their place and
+    # the rest of the fill stays as it was.
+    set reach [ord::microns_to_dbu $::env(ECO_FILL_REACH)]
+    set windows {}
+    dict for {name masters} $resized {
+        set box [[$block findInst $name] getBBox]
+        lappend windows [list [expr {[$box xMin] - $reach}] [expr {[$box yMin] - $reach}] \
+            [expr {[$box xMax] + $reach}] [expr {[$box yMax] + $reach}]]
+    }
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] ni $fill_cells} {
+            continue
+        }
+        set box [$inst getBBox]
+        foreach window $windows {
+            lassign $window x0 y0 x1 y1
+            if {[$box xMax] > $x0 && [$box xMin] < $x1 && [$box yMax] > $y0 && [$box yMin] < $y1} {
+                odb::dbInst_destroy $inst
+                break
+            }
+        }
+    }
+
     # Legal places for the sized cells alone
     set held {}
     foreach inst [$block getInsts] {
@@ -282,7 +313,7 @@ if {[worst_slack -max -scene $setup_scene] < $target && $left > 0 && $::env(ECO_
     detailed_route -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
         -output_drc $::env(ECO_REPORTS)/route_drc.rpt -verbose 1
     record nets_rerouted [dict size $rerouted]
-    filler_placement $::env(FILL_CELLS)
+    filler_placement -prefix ECO_FILLER_ $fill_cells
     global_connect
 }
 record sized $sized
@@ -298,11 +329,11 @@ set cells 0
 foreach inst [$block getInsts] {
     set name [$inst getName]
     set master [$inst getMaster]
-    if {[string match *_SL [$master getName]]} {
-        incr slvt_cells
-    }
     if {[counted $inst]} {
         incr cells
+        if {[string match *_SL [$master getName]]} {
+            incr slvt_cells
+        }
         if {![dict exists $start_place $name]} {
             incr added
             continue
@@ -337,7 +368,7 @@ set fill_moved {}
 if {$sized} {
     set fill_now {}
     foreach inst [$block getInsts] {
-        if {[[$inst getMaster] getName] in $::env(FILL_CELLS)} {
+        if {[[$inst getMaster] getName] in $fill_cells} {
             dict set fill_now [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
         }
     }
@@ -351,7 +382,7 @@ set frozen_file [open $::env(ECO_FROZEN) w]
 puts $frozen_file "# Written by the ECO round: start cells that this round moved"
 puts $frozen_file "\[frozen\]"
 puts $frozen_file "except = \[[join [lmap name [concat $moved $fill_moved] { format {"%s"} $name }] {, }]\]"
-puts $frozen_file "reason = \"cells resized by the round and placed legally beside the held ones, and the fill laid again around them\""
+puts $frozen_file "reason = \"cells resized by the round and placed legally beside the held ones, and the fill taken out around them\""
 close $frozen_file
 
 # Revised layout
@@ -359,7 +390,7 @@ set final [file rootname $::env(ECO_OUTPUT)]
 check_placement -verbose
 write_db $::env(ECO_OUTPUT)
 write_def $final.def
-write_verilog -remove_cells [concat $::env(TAP_CELL_NAME) $::env(FILL_CELLS)] $final.v
+write_verilog -remove_cells [concat $::env(TAP_CELL_NAME) $fill_cells] $final.v
 
 # Timing after the round
 # With swaps alone every net keeps its wires, so sign-off's parasitics of the base still hold.
