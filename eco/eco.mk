@@ -8,7 +8,8 @@ revision_sdc = constraints/$(1).$(2).$(REVISION).sdc
 
 # Base layouts, as the base flow leaves them; another folder of the same form may stand in.
 ECO_BASE ?= $(BUILD_DIR)/pnr
-ECO_COMMIT = $(shell git describe --always --dirty)
+# The commit that a record names; its own records aside, a changed working tree is marked.
+ECO_COMMIT = $(shell git rev-parse --short HEAD)$(shell git diff --quiet HEAD -- . ':!runs' || echo -dirty)
 ECO_BASE_COMMIT ?= $(ECO_COMMIT)
 ECO_DIR = $(BUILD_DIR)/eco
 MARGINS_DIR = $(BUILD_DIR)/eco/margins

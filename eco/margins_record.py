@@ -66,10 +66,11 @@ def table_row(cells):
     return "   * - " + "\n     - ".join(cells)
 
 
+title = "Margins of the base at the 1.04 GHz revision"
 lines = [
-    "===========================================",
-    "Margins of the base at the 1.04 GHz revision",
-    "===========================================",
+    "=" * len(title),
+    title,
+    "=" * len(title),
     "",
     "Written by eco/margins_record.py from ``make revision-margins``; run that target again on a new base.",
     "",
