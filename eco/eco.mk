@@ -68,8 +68,6 @@ REVISION_HOLD_MARGIN ?= $(ECO_HOLD_MARGIN)
 REVISION_CHANGE_SHARE = 0.04
 REVISION_SLVT_SHARE = 0.35
 REVISION_SIZING ?= 1
-# Fill within this reach of a sized cell (um) makes way for it.
-REVISION_FILL_REACH = 1.0
 
 # Views of a partition at the revision: LEF, and Liberty of each corner in a session of its own
 # $(1): database, $(2): its SPEF, $(3): folder
@@ -122,7 +120,7 @@ $(ECO_OUTPUT): $(ECO_BASE_DIR)/6_final.odb $(MARGINS_OUT)/report.json eco/round.
 	LIB_FILES="$(ECO_LIB_FILES)" FAST_LIB_FILES="$(ECO_FAST_LIB_FILES)" SLVT_LEF=$(SLVT_LEF) \
 	ECO_BASE_DB=$(ECO_BASE_DIR)/6_final.odb ECO_SPEF_SLOW=$(ECO_SPEF)/SS.spef ECO_SPEF_FAST=$(ECO_SPEF)/FF.spef \
 	ECO_MODE_SDC="$(ECO_MODE_SDC)" ECO_SETUP_TARGET=$(REVISION_SETUP_MARGIN) ECO_HOLD_MARGIN=$(REVISION_HOLD_MARGIN) \
-	ECO_CHANGE_SHARE=$(REVISION_CHANGE_SHARE) ECO_SLVT_SHARE=$(REVISION_SLVT_SHARE) ECO_SIZING=$(REVISION_SIZING) ECO_FILL_REACH=$(REVISION_FILL_REACH) \
+	ECO_CHANGE_SHARE=$(REVISION_CHANGE_SHARE) ECO_SLVT_SHARE=$(REVISION_SLVT_SHARE) ECO_SIZING=$(REVISION_SIZING) \
 	ECO_SUMMARY=$(ECO_LEVEL_DIR)/round_summary.txt ECO_CHANGES=$(ECO_LEVEL_DIR)/changes.tsv \
 	ECO_FROZEN=$(ECO_LEVEL_DIR)/frozen.toml ECO_REPORTS=$(ECO_LEVEL_DIR)/reports ECO_OUTPUT=$@ \
 	    $(PNR) eco/round.tcl 2>&1 | tee $(ECO_LEVEL_DIR)/logs/round.log

@@ -87,8 +87,18 @@ foreach inst [$block getInsts] {
         incr base_cells
         dict set start_place [$inst getName] [list [$inst getMaster] {*}[$inst getLocation] [$inst getOrient]]
     } elseif {[[$inst getMaster] getName] in $fill_cells} {
-        dict set start_fill [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+        dict set start_fill [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
     }
+}
+proc moved_cells {} {
+    set moved {}
+    dict for {name place} $::start_place {
+        set inst [$::block findInst $name]
+        if {$inst ne "NULL" && [list {*}[$inst getLocation] [$inst getOrient]] ne [lrange $place 1 end]} {
+            lappend moved $name
+        }
+    }
+    return $moved
 }
 set change_limit [expr {int(floor($::env(ECO_CHANGE_SHARE) * $base_cells))}]
 set slvt_limit [expr {int(floor($::env(ECO_SLVT_SHARE) * $base_cells))}]
@@ -230,12 +240,16 @@ if {[worst_slack -max -scene $setup_scene] < $target && $left > 0 && $::env(ECO_
     foreach name [dict keys $frozen_cells] {
         set_dont_touch [get_cells $name]
     }
+
+    # Repair's legaliser would also shift fill, so fill is taken out first and put back after.
+    remove_fillers
     global_route -start_incremental
     repair_timing -setup -sequence size -setup_margin $target -skip_last_gasp -skip_placing_again \
         -skip_cell_moves -skip_pin_swap -skip_gate_cloning -skip_buffering -skip_buffer_removal
     foreach name [dict keys $frozen_cells] {
         unset_dont_touch [get_cells $name]
     }
+    puts "Start cells moved by repair: [llength [moved_cells]]"
 
     # Cells that repair changed, and the hold they may have cost
     set resized {}
@@ -262,30 +276,16 @@ if {[worst_slack -max -scene $setup_scene] < $target && $left > 0 && $::env(ECO_
         incr sized
     }
 
-    # Fill is taken out only around the sized cells, so that they find room near their place and
-    # the rest of the fill stays as it was.
-    set reach [ord::microns_to_dbu $::env(ECO_FILL_REACH)]
-    set windows {}
-    dict for {name masters} $resized {
-        set box [[$block findInst $name] getBBox]
-        lappend windows [list [expr {[$box xMin] - $reach}] [expr {[$box yMin] - $reach}] \
-            [expr {[$box xMax] + $reach}] [expr {[$box yMax] + $reach}]]
-    }
-    foreach inst [$block getInsts] {
-        if {[[$inst getMaster] getName] ni $fill_cells} {
-            continue
-        }
-        set box [$inst getBBox]
-        foreach window $windows {
-            lassign $window x0 y0 x1 y1
-            if {[$box xMax] > $x0 && [$box xMin] < $x1 && [$box yMax] > $y0 && [$box yMin] < $y1} {
-                odb::dbInst_destroy $inst
-                break
-            }
+    # Repair's legaliser shifts the neighbours of a grown cell by a site, clock buffers among them.
+    # They go back to their places, and the sized cells alone are placed legally around them.
+    foreach name [moved_cells] {
+        if {![dict exists $resized $name]} {
+            lassign [dict get $start_place $name] master x y orient
+            set inst [$block findInst $name]
+            $inst setLocation $x $y
+            $inst setOrient $orient
         }
     }
-
-    # Legal places for the sized cells alone
     set held {}
     foreach inst [$block getInsts] {
         if {![dict exists $resized [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
@@ -294,9 +294,7 @@ if {[worst_slack -max -scene $setup_scene] < $target && $left > 0 && $::env(ECO_
         }
     }
     detailed_placement
-    foreach inst $held {
-        $inst setPlacementStatus PLACED
-    }
+    puts "Start cells moved by legal placement: [llength [moved_cells]]"
 
     # Wires of every net on a sized or moved cell are routed again.
     set rerouted {}
@@ -309,10 +307,39 @@ if {[worst_slack -max -scene $setup_scene] < $target && $left > 0 && $::env(ECO_
             }
         }
     }
+    # The held cells stay locked through routing too, since the router may otherwise shift a
+    # neighbour by a site to reach a pin.
     global_route -end_incremental
+    puts "Start cells moved by global routing: [llength [moved_cells]]"
     detailed_route -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
         -output_drc $::env(ECO_REPORTS)/route_drc.rpt -verbose 1
+    puts "Start cells moved by detailed routing: [llength [moved_cells]]"
+    foreach inst $held {
+        $inst setPlacementStatus PLACED
+    }
     record nets_rerouted [dict size $rerouted]
+
+    # The base's fill goes back wherever no sized cell now stands, and new fill closes the gaps.
+    set boxes [lmap name [dict keys $resized] { [$block findInst $name] getBBox }]
+    dict for {name place} $start_fill {
+        lassign $place master_name x y orient
+        set master [[ord::get_db] findMaster $master_name]
+        set x1 [expr {$x + [$master getWidth]}]
+        set y1 [expr {$y + [$master getHeight]}]
+        set free 1
+        foreach box $boxes {
+            if {$x1 > [$box xMin] && $x < [$box xMax] && $y1 > [$box yMin] && $y < [$box yMax]} {
+                set free 0
+                break
+            }
+        }
+        if {$free} {
+            set inst [odb::dbInst_create $block $master $name]
+            $inst setOrient $orient
+            $inst setLocation $x $y
+            $inst setPlacementStatus PLACED
+        }
+    }
     filler_placement -prefix ECO_FILLER_ $fill_cells
     global_connect
 }
@@ -369,7 +396,7 @@ if {$sized} {
     set fill_now {}
     foreach inst [$block getInsts] {
         if {[[$inst getMaster] getName] in $fill_cells} {
-            dict set fill_now [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+            dict set fill_now [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
         }
     }
     dict for {name place} $start_fill {
@@ -382,7 +409,7 @@ set frozen_file [open $::env(ECO_FROZEN) w]
 puts $frozen_file "# Written by the ECO round: start cells that this round moved"
 puts $frozen_file "\[frozen\]"
 puts $frozen_file "except = \[[join [lmap name [concat $moved $fill_moved] { format {"%s"} $name }] {, }]\]"
-puts $frozen_file "reason = \"cells resized by the round and placed legally beside the held ones, and the fill taken out around them\""
+puts $frozen_file "reason = \"cells resized by the round and placed legally beside the held ones, and the fill where they now stand\""
 close $frozen_file
 
 # Revised layout
