@@ -347,7 +347,7 @@ record sized $sized
 
 # Changes against the base
 # Added, resized and moved count as sign-off's frozen check counts them; a cell both resized and
-# moved counts twice. Start cells that moved, fill among them, are named for the frozen check.
+# moved counts twice.
 set added 0
 set resized_count 0
 set moved {}
@@ -390,26 +390,12 @@ dict for {name change} $changes {
 }
 close $change_file
 
-# Fill laid again where sized cells moved has new names and places too.
-set fill_moved {}
-if {$sized} {
-    set fill_now {}
-    foreach inst [$block getInsts] {
-        if {[[$inst getMaster] getName] in $fill_cells} {
-            dict set fill_now [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
-        }
-    }
-    dict for {name place} $start_fill {
-        if {![dict exists $fill_now $name] || [dict get $fill_now $name] ne $place} {
-            lappend fill_moved $name
-        }
-    }
-}
+# The frozen check passes over fill, so only moved cells are named.
 set frozen_file [open $::env(ECO_FROZEN) w]
 puts $frozen_file "# Written by the ECO round: start cells that this round moved"
 puts $frozen_file "\[frozen\]"
-puts $frozen_file "except = \[[join [lmap name [concat $moved $fill_moved] { format {"%s"} $name }] {, }]\]"
-puts $frozen_file "reason = \"cells resized by the round and placed legally beside the held ones, and the fill where they now stand\""
+puts $frozen_file "except = \[[join [lmap name $moved { format {"%s"} $name }] {, }]\]"
+puts $frozen_file "reason = \"cells resized by the round and placed legally beside the held cells\""
 close $frozen_file
 
 # Revised layout
