@@ -148,10 +148,12 @@ $(ECO_DIR)/%_slow.lib $(ECO_DIR)/%_fast.lib:
 	$(MAKE) LEVEL=$(notdir $*) revision-eco
 
 # Sign-off of a round
-# The check takes the groups that judge the round itself; a whole run is the revision's sign-off.
+# The check takes the groups that judge the round itself; a whole run is the revision's sign-off. The
+# top's locked goals include the bench's throughput, which only the bench measures.
+REVISION_CHECKS = parasitics,slack,placement,frozen,goals$(if $(filter hrw_top,$(LEVEL)),$(comma)bench)
 .PHONY: revision-eco-check revision-eco-signoff
 revision-eco-check: $(ECO_OUTPUT)
-	signoff run $(ECO_CONFIG) --only parasitics,slack,placement,frozen,goals -D eco=$(ECO_LEVEL_DIR) \
+	signoff run $(ECO_CONFIG) --only $(REVISION_CHECKS) -D eco=$(ECO_LEVEL_DIR) \
 	    $(call partition_vars,$(ECO_DIR)) -j $(SIGNOFF_JOBS) --out $(BUILD_DIR)/signoff/$(notdir $(ECO_DIR))_check_$(LEVEL) \
 	    | tee $(ECO_LEVEL_DIR)/logs/check.log
 	grep -q "^SIGNOFF PARTIAL" $(ECO_LEVEL_DIR)/logs/check.log
