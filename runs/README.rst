@@ -9,6 +9,8 @@ commit, or of the time before it. Runs on a commit were made with ``make BUILD_D
 commit; the others ran on the working tree of the time, before the named commit. The release run (release-1) is
 ``make signoff`` on a clean checkout of its commit, and release-2 a whole sign-off run of the top on its build; the
 scan order trial (scan-order-1) ran on a copy of its commit with the trial's changes, which are not in the flow.
+The runs of the 1.04 GHz revision (``margins-r104`` and ``eco-*``) are timed at 961.5 ps; they ran on the working tree of
+the named commit, with ``ECO_BASE`` set to copies of the base layouts that commit 4a4fd9f built.
 
 .. list-table::
    :header-rows: 1
@@ -446,3 +448,87 @@ scan order trial (scan-order-1) ran on a copy of its commit with the trial's cha
      - 54,687
      - 137,923
      - scan_order
+   * - margins-r104
+     - 52b5ee5
+     - hrw_lane
+     - base at 961.5 ps, sign-off parasitics and slack
+     - +31.7
+     - 0
+     - +7.0
+     -
+     -
+     - 46,248
+     - 21,426
+     - revision_margins
+   * - margins-r104
+     - 52b5ee5
+     - hrw_rules
+     - base at 961.5 ps, sign-off parasitics and slack
+     - +22.6
+     - 0
+     - +4.4
+     -
+     -
+     - 18,346
+     - 20,928
+     - revision_margins
+   * - margins-r104
+     - 52b5ee5
+     - hrw_top
+     - base at 961.5 ps, sign-off parasitics and slack
+     - -6.8
+     - -204
+     - +1.8
+     -
+     -
+     - 58,643
+     - 137,923
+     - revision_margins
+   * - eco-lane-1
+     - 66b41e1
+     - hrw_lane
+     - ECO round, nothing to change
+     - +31.5
+     - 0
+     - +7.0
+     -
+     -
+     - 46,248
+     - 21,426
+     - revision_eco
+   * - eco-lane-trial
+     - 66b41e1
+     - hrw_lane
+     - ECO round at a 60 ps target, sign-off check
+     - +60.5
+     - 0
+     - +7.0
+     -
+     - 0
+     - 46,248
+     - 21,426
+     - revision_eco
+   * - eco-rules-1
+     - 66b41e1
+     - hrw_rules
+     - ECO round, nothing to change
+     - +22.8
+     - 0
+     - +4.4
+     -
+     -
+     - 18,346
+     - 20,928
+     - revision_eco
+   * - eco-top-1
+     - 66b41e1
+     - hrw_top
+     - ECO round, sign-off check
+     - +4.1
+     - 0
+     - +1.8
+     -
+     -
+     - 58,643
+     - 137,923
+     - revision_eco

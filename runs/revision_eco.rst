@@ -1,0 +1,186 @@
+=========================================
+First ECO rounds of the 1.04 GHz revision
+=========================================
+
+These are the first runs of ``make eco-LEVEL`` (``eco/round.tcl``) on the routed base layouts, made at commit
+66b41e1 in a build folder whose base layouts are copies of the base build of commit 4a4fd9f, the same layouts
+as in ``runs/revision_margins.rst``. The top's equivalence proof and its check ran at 8b14737, whose two
+changes since touch only those targets. Each round reads the base database with the sign-off command's
+parasitics of that layout (SS and FF, read per corner), times all three modes at both corners with the
+revision's constraints, and swaps LVT cells to their SLVT twins on the worst path of each end below the setup
+target, slowest cell first. A swap is kept only if hold at FF stays above 5 ps, or above the base's own hold
+where that is less, in every mode. Where swaps leave an end short, the repair may size cells on it, and the
+sized cells alone are placed legally and their nets routed again. Every run here used 4 threads.
+
+Lane (eco-lane-1)
+=================
+
+The lane already meets the revision with 31.5 ps to spare, so the round (setup margin 5 ps) found no end to
+work on and wrote the base layout back unchanged: its DEF is byte for byte the base's, and its views and
+abstract equal the base's. ``make eco-hrw_lane`` took 56 s, 26 s of it in the round. The revised netlist was
+proved equal to the base netlist (eqcheck, registers paired, EQUIVALENT).
+
+Lane trial at a 60 ps target (eco-lane-trial)
+=============================================
+
+To see the swaps, the sizing, the legal placement and the routing at work on a real layout, the lane was run
+again with ``REVISION_SETUP_MARGIN=60`` into ``build/eco-trial``. 157 ends were under 60 ps. 115 swaps took
+the worst end from +31.5 to +59.7 ps, none was refused for hold, and the repair then sized two buffers
+(``rebuffer3005`` INVx4 to INVx5, ``rebuffer2416`` BUFx6f to BUFx4f). The grown inverter was placed one site
+over, four nets were routed again with no violation, and fill went back everywhere but under it. The round took
+44 s and the whole target 74 s.
+
+``make eco-check-hrw_lane`` (``--only parasitics,slack,placement,frozen,goals``) then judged the trial with the
+sign-off command's own extraction of the revised layout::
+
+    PASS  placement    4 of 4 items passed, 23 s
+    PASS  frozen       8 of 8 items passed, 137 s
+            note: placement: frozen.except allows 1 changes
+    PASS  parasitics   3 of 3 items passed, 518 s
+    PASS  slack        54 of 54 items passed, 521 s
+    PASS  goals        3 of 3 items passed, 0 s
+    figures: ... period_ns=0.9615 setup_slack_ns=0.060455 hold_slack_ns=0.006952 changed_share=0.0025515
+
+Its counts equal the round's own: 117 cells resized (115 swaps and two sizes), one moved, four nets rerouted,
+none added. The trial's netlist was proved equal to the base netlist (EQUIVALENT, strict, register by register,
+2 s). The same proof on a copy with one AND2 turned into an OR2 failed as it should (NOT-EQUIVALENT, with the
+changed gate named as the suspect).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 14 14 14 14 10 10
+
+   * - Run
+     - Setup WNS at SS (ps)
+     - Setup TNS (ps)
+     - Hold at FF, worst mode (ps)
+     - Changed cells
+     - Share
+     - SLVT
+   * - lane base at 961.5 ps
+     - +31.5
+     - 0
+     - +7.0
+     -
+     -
+     - 0
+   * - eco-lane-1
+     - +31.5
+     - 0
+     - +7.0
+     - 0
+     - 0%
+     - 0
+   * - eco-lane-trial, round
+     - +60.0
+     - 0
+     - +7.0
+     - 118
+     - 0.26%
+     - 115 (0.25%)
+   * - eco-lane-trial, sign-off
+     - +60.5
+     - 0
+     - +7.0
+     - 118
+     - 0.26%
+     -
+
+The round's setup figure after sizing comes from the flow's own extraction, since four nets had new wires; with
+swaps alone it is sign-off's parasitics of the base, which the swaps leave valid.
+
+Rule partition and top (eco-rules-1, eco-top-1)
+===============================================
+
+The rule partition meets the revision with 22.6 ps to spare (22.8 ps in the round's timing), and its round
+changed nothing either (30 s); its
+netlist was proved equal to the base's. Its views, like the lane's, equal the base's, since a timing model
+does not depend on the period.
+
+The top was run with those revised views. At 961.5 ps its base misses by 6.1 ps at 67 ends in the round's own
+timing (6.8 ps at 75 ends in sign-off's, ``runs/revision_margins.rst``): every failing end is an egress entry
+register fed from an ``egr*_tready`` port, whose path carries hold delay cells for the port's zero minimum
+delay. The round swapped 134 cells in 36 s, 103 of them those delay cells (HB2xp67, HB3xp67 and HB4xp67) and
+28 AO32x1 gates, and met the target: +4.9 ps at SS with hold unchanged at +9.4 ps (func) and +1.7 ps (shift and
+capture) at FF. The sizing step found nothing to size. 134 of 58,643 cells changed (0.23%), all swaps, none
+moved, and the revised netlist was proved equal to the base's (EQUIVALENT, strict, the five partitions as
+boxes).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 14 14 14 14 10 10
+
+   * - Run
+     - Setup WNS at SS (ps)
+     - Setup TNS (ps)
+     - Hold at FF, worst mode (ps)
+     - Changed cells
+     - Share
+     - SLVT
+   * - top base at 961.5 ps, sign-off
+     - -6.8
+     - -204.3
+     - +1.8
+     -
+     -
+     - 0
+   * - eco-top-1, round
+     - +4.9
+     - 0
+     - +1.7
+     - 134
+     - 0.23%
+     - 134 (0.23%)
+   * - eco-top-1, sign-off
+     - +4.1
+     - 0
+     - +1.8
+     - 134
+     - 0.23%
+     -
+
+``make eco-check-hrw_top`` judged it with the sign-off command's extraction, and with the bench, which the top's
+locked throughput goal needs (its figure is the bench's at its own 1.0 ns clock)::
+
+    PASS  placement    4 of 4 items passed, 48 s
+    PASS  frozen       7 of 7 items passed, 137 s
+    PASS  bench        16 of 16 items passed, 344 s
+    PASS  parasitics   3 of 3 items passed, 481 s
+    PASS  slack        72 of 72 items passed, 482 s
+            note: timed by the project's Liberty views as given, not flat: hrw_lane, hrw_rules
+    PASS  goals        4 of 4 items passed, 0 s
+    figures: bench_lane_gbps=203.5 ... period_ns=0.9615 setup_slack_ns=0.004142 hold_slack_ns=0.001773 changed_share=0.002285
+
+Sign-off reads 0.8 ps less setup than the round, as it did on the base (6.8 against 6.1 ps), so the round's
+5 ps margin left 4.1 ps. Flat timing of the revised levels together has not been run.
+
+What failed on the way
+======================
+
+* With the libraries read before the SLVT layouts, every SLVT cell was barred for want of a LEF master
+  (ORD-2056), so the round reads the layouts first.
+* Fill beside an SLVT cell must be SLVT fill: the first trial stopped in fill with DPL-0050, so the round offers
+  the SLVT twins of the fill cells as well.
+* The repair's legaliser shifted 16 neighbours of the grown inverter by one site, a clock buffer
+  (``clkbuf_4_1__f_core_clk``) among them, even with only that cell free. Fill is now taken out before the
+  repair and put back after routing, and any start cell that the repair shifted goes back to its place before
+  the sized cells alone are placed legally.
+* Naming the fill that had to make way in ``[frozen] except`` failed the frozen check (``names that match no
+  change``), since that check passes over fill. Only moved cells are named now.
+* The first margins run of the top ended in ERROR, because the lane's margins were redone beside it and its views
+  were rewritten under it. The margins target had passed that run, since it took any verdict; it now needs
+  parasitics to pass and slack to be judged, and the views are no longer deleted first.
+* The first check of the top failed its goals with an ERROR, since the locked throughput goal needs the bench,
+  which the check had left out; the top's check now runs the bench.
+* The first equivalence run of the top was refused (exit 4), since the job named the partition views by paths
+  relative to the project; it now names every library by its real path.
+
+Not checked
+===========
+
+* No whole sign-off run of any revised level was made, so drc, lvs, antenna, electrical, clocks, sdc, power, ir
+  and record are unjudged. In particular no DRC deck has seen SLVT cells beside the base's LVT cells and fill.
+* No round has had a swap refused for hold, reached its 4% or 35% limit, or swapped a register, so the frozen
+  clock-tree check on a swapped register is unseen. Buffering of long nets is not among the round's moves.
+* The round's figures after sizing use the flow's extraction for every net. Only the sign-off check stands
+  for the revised layout.
