@@ -28,7 +28,7 @@ again with ``REVISION_SETUP_MARGIN=60`` into ``build/eco-trial``. 157 ends were 
 the worst end from +31.5 to +59.7 ps, none was refused for hold, and the repair then sized two buffers
 (``rebuffer3005`` INVx4 to INVx5, ``rebuffer2416`` BUFx6f to BUFx4f). The grown inverter was placed one site
 over, four nets were routed again with no violation, and fill went back everywhere but under it. The round took
-44 s and the whole target 74 s.
+40 s and the whole target, with the GDS and the views, 73 s.
 
 ``make eco-check-hrw_lane`` (``--only parasitics,slack,placement,frozen,goals``) then judged the trial with the
 sign-off command's own extraction of the revised layout::
@@ -165,6 +165,10 @@ What failed on the way
   (``clkbuf_4_1__f_core_clk``) among them, even with only that cell free. Fill is now taken out before the
   repair and put back after routing, and any start cell that the repair shifted goes back to its place before
   the sized cells alone are placed legally.
+* The trial's target first stopped at its last step, the comparison of the revised abstract with the base's:
+  the abstract blocks the implant layer of each threshold in use, and now had SLVTN and SLVTP beside LVTN and
+  LVTP. The comparison now leaves the implant layers out. It still fails, as it should, on a base abstract whose
+  size was changed by one site.
 * Naming the fill that had to make way in ``[frozen] except`` failed the frozen check (``names that match no
   change``), since that check passes over fill. Only moved cells are named now.
 * The first margins run of the top ended in ERROR, because the lane's margins were redone beside it and its views
