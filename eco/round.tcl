@@ -123,7 +123,8 @@ proc hold_met {} {
     return 1
 }
 
-# Cells of the clock network stay as they are: the tree is frozen.
+# Cells with a pin on a clock net stay as they are, registers and clock gates among them, since the
+# tree and its sinks are frozen.
 set frozen_cells {}
 foreach net [$block getNets] {
     if {[$net getSigType] eq "CLOCK"} {
@@ -241,6 +242,11 @@ if {[worst_slack -max -scene $setup_scene] < $target && $left > 0 && $::env(ECO_
         set_dont_touch [get_cells $name]
     }
 
+    set before_repair {}
+    foreach name [dict keys $start_place] {
+        dict set before_repair $name [[$block findInst $name] getMaster]
+    }
+
     # Repair's legaliser would also shift fill, so fill is taken out first and put back after.
     remove_fillers
     global_route -start_incremental
@@ -251,28 +257,24 @@ if {[worst_slack -max -scene $setup_scene] < $target && $left > 0 && $::env(ECO_
     }
     puts "Start cells moved by repair: [llength [moved_cells]]"
 
-    # Cells that repair changed, and the hold they may have cost
+    # Cells that repair changed, swapped ones too, and the hold they may have cost
     set resized {}
-    foreach inst [$block getInsts] {
-        set name [$inst getName]
-        if {![dict exists $start_place $name]} {
-            continue
-        }
-        set old [lindex [dict get $start_place $name] 0]
-        set now [$inst getMaster]
-        if {$now ne $old && ![dict exists $changes $name]} {
+    dict for {name old} $before_repair {
+        set now [[$block findInst $name] getMaster]
+        if {$now ne $old} {
             dict set resized $name [list [$old getName] [$now getName]]
         }
     }
-    if {![hold_met]} {
-        puts "Sizing cost hold beyond the floor: the sized cells go back to their masters."
+    if {![hold_met] || [dict size $resized] > $left} {
+        puts "Sizing cost hold beyond the floor or went past the budget: the sized cells go back to their masters."
         dict for {name masters} $resized {
             replace_cell $name [lindex $masters 0]
         }
         set resized {}
     }
     dict for {name masters} $resized {
-        dict set changes $name [list {*}$masters size]
+        set base_master [[lindex [dict get $start_place $name] 0] getName]
+        dict set changes $name [list $base_master [lindex $masters 1] size]
         incr sized
     }
 

@@ -184,7 +184,9 @@ Not checked
 
 * No whole sign-off run of any revised level was made, so drc, lvs, antenna, electrical, clocks, sdc, power, ir
   and record are unjudged. In particular no DRC deck has seen SLVT cells beside the base's LVT cells and fill.
-* No round has had a swap refused for hold, reached its 4% or 35% limit, or swapped a register, so the frozen
-  clock-tree check on a swapped register is unseen. Buffering of long nets is not among the round's moves.
+* No round has had a swap refused for hold or reached its 4% or 35% limit. The round leaves every cell with a
+  pin on a clock net alone, registers included, so a register's clock-to-output is no lever yet, and whether
+  the frozen clock-tree check would take a swapped register as a changed sink is unseen. Buffering of long
+  nets is not among the round's moves.
 * The round's figures after sizing use the flow's extraction for every net. Only the sign-off check stands
   for the revised layout.
