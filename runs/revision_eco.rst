@@ -5,7 +5,8 @@ First ECO rounds of the 1.04 GHz revision
 These are the first runs of ``make eco-LEVEL`` (``eco/round.tcl``) on the routed base layouts, made at commit
 66b41e1 in a build folder whose base layouts are copies of the base build of commit 4a4fd9f, the same layouts
 as in ``runs/revision_margins.rst``. The top's equivalence proof and its check ran at 8b14737, whose two
-changes since touch only those targets. Each round reads the base database with the sign-off command's
+changes since touch only those targets. The trial and the top's round were made again at e76931f, which bounds
+the sizing by the budget, and gave the same layouts (the same DEF digests as the checked ones). Each round reads the base database with the sign-off command's
 parasitics of that layout (SS and FF, read per corner), times all three modes at both corners with the
 revision's constraints, and swaps LVT cells to their SLVT twins on the worst path of each end below the setup
 target, slowest cell first. A swap is kept only if hold at FF stays above 5 ps, or above the base's own hold
@@ -19,6 +20,12 @@ The lane already meets the revision with 31.5 ps to spare, so the round (setup m
 work on and wrote the base layout back unchanged: its DEF is byte for byte the base's, and its views and
 abstract equal the base's. ``make eco-hrw_lane`` took 56 s, 26 s of it in the round. The revised netlist was
 proved equal to the base netlist (eqcheck, registers paired, EQUIVALENT).
+
+Its check at e76931f first ended in ERROR on frozen (``frozen.start is the final layout itself``): the sign-off
+command will not compare a layout with itself, and the goal of changed cells then has no counts. The check of
+an unchanged round now leaves frozen and goals to the byte-identical DEF and runs the rest, which passed
+(placement, parasitics, and slack at +31.7 ps setup and +7.0 ps hold). The rule partition's check passed the
+same way (+22.6 ps, +4.4 ps). A whole sign-off run of an unchanged level meets the same refusal, which is open.
 
 Lane trial at a 60 ps target (eco-lane-trial)
 =============================================
