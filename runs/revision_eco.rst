@@ -19,7 +19,7 @@ Lane (eco-lane-1)
 The lane already meets the revision with 31.5 ps to spare, so the round (setup margin 5 ps) found no end to
 work on and wrote the base layout back unchanged: its DEF is byte for byte the base's, and its views and
 abstract equal the base's. ``make eco-hrw_lane`` took 56 s, 26 s of it in the round. The revised netlist was
-proved equal to the base netlist (eqcheck, registers paired, EQUIVALENT).
+proved equal to the base netlist by the equivalence checker (registers paired, EQUIVALENT).
 
 Its check at e76931f first ended in ERROR on frozen (``frozen.start is the final layout itself``): the sign-off
 command will not compare a layout with itself, and the goal of changed cells then has no counts. The check of
@@ -164,10 +164,10 @@ Sign-off reads 0.8 ps less setup than the round, as it did on the base (6.8 agai
 What failed on the way
 ======================
 
-* With the libraries read before the SLVT layouts, every SLVT cell was barred for want of a LEF master
-  (ORD-2056), so the round reads the layouts first.
-* Fill beside an SLVT cell must be SLVT fill: the first trial stopped in fill with DPL-0050, so the round offers
-  the SLVT twins of the fill cells as well.
+* With the libraries read before the SLVT layouts, every SLVT cell was barred for want of a LEF master, so the
+  round reads the layouts first.
+* Fill beside an SLVT cell must be SLVT fill: the first trial stopped in fill, which found no SLVT filler, so the
+  round offers the SLVT twins of the fill cells as well.
 * The repair's legaliser shifted 16 neighbours of the grown inverter by one site, a clock buffer
   (``clkbuf_4_1__f_core_clk``) among them, even with only that cell free. Fill is now taken out before the
   repair and put back after routing, and any start cell that the repair shifted goes back to its place before
