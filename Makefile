@@ -13,7 +13,7 @@ SHELL = /bin/bash
 include tools/tools.mk
 include tools/scan.mk
 include tools/reset.mk
-include tools/eco_equivalence.mk
+include tools/eco.mk
 include flow/platform.mk
 
 LEVELS = hrw_lane hrw_rules hrw_top

@@ -1,3 +1,8 @@
+# The 1.04 GHz revision's steps that name the team's tools: sizing in the ECO round and the equivalence proof
+
+# Sizing in the ECO round, by the layout tool's repair with options of its own
+export ECO_SIZING_HOOK = $(CURDIR)/tools/eco_sizing.tcl
+
 # Equivalence of a revised netlist with its base netlist by eqcheck, register by register
 # Only sizes, threshold swaps and buffers may differ, so every register pairs with its namesake and no
 # reset or held input is needed; scan stays in both and is compared too.
