@@ -113,7 +113,7 @@ ECO_OUTPUT = $(ECO_LEVEL_DIR)/6_final.odb
 .PHONY: revision-eco
 revision-eco: $(ECO_OUTPUT) $(ECO_LEVEL_DIR)/6_final.gds $(if $(PARTITIONS),,$(ECO_LEVEL_DIR)/$(LEVEL).lef)
 
-$(ECO_OUTPUT): $(ECO_BASE_DIR)/6_final.odb $(MARGINS_OUT)/report.json eco/round.tcl eco/eco.mk \
+$(ECO_OUTPUT): $(ECO_BASE_DIR)/6_final.odb $(MARGINS_OUT)/report.json eco/round.tcl eco/eco.mk $(ECO_SIZING_HOOK) \
     $(REVISION_SDC_FILES) $(call revised_views,$(ECO_DIR),slow) $(call revised_views,$(ECO_DIR),fast)
 	mkdir -p $(ECO_LEVEL_DIR)/logs $(ECO_LEVEL_DIR)/reports
 	cp $(ECO_BASE_DIR)/6_final.def $(ECO_LEVEL_DIR)/base.def

@@ -250,8 +250,7 @@ if {[worst_slack -max -scene $setup_scene] < $target && $left > 0 && $::env(ECO_
     # Repair's legaliser would also shift fill, so fill is taken out first and put back after.
     remove_fillers
     global_route -start_incremental
-    repair_timing -setup -sequence size -setup_margin $target -skip_last_gasp -skip_placing_again \
-        -skip_cell_moves -skip_pin_swap -skip_gate_cloning -skip_buffering -skip_buffer_removal
+    source $::env(ECO_SIZING_HOOK)
     foreach name [dict keys $frozen_cells] {
         unset_dont_touch [get_cells $name]
     }
