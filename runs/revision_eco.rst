@@ -6,7 +6,8 @@ These are the first runs of ``make eco-LEVEL`` (``eco/round.tcl``) on the routed
 66b41e1 in a build folder whose base layouts are copies of the base build of commit 4a4fd9f, the same layouts
 as in ``runs/revision_margins.rst``. The top's equivalence proof and its check ran at 8b14737, whose two
 changes since touch only those targets. The trial and the top's round were made again at e76931f, which bounds
-the sizing by the budget, and gave the same layouts (the same DEF digests as the checked ones). Each round reads the base database with the sign-off command's
+the sizing by the budget, and at 957ffa6, which sizes through a hook, and gave the same layouts each time (the
+same DEF digests as the checked ones). Each round reads the base database with the sign-off command's
 parasitics of that layout (SS and FF, read per corner), times all three modes at both corners with the
 revision's constraints, and swaps LVT cells to their SLVT twins on the worst path of each end below the setup
 target, slowest cell first. A swap is kept only if hold at FF stays above 5 ps, or above the base's own hold
