@@ -24,6 +24,9 @@ set_timing_derate -late -cell_delay 1.10 [get_lib_cells {*/fakeram_256x64 */fake
 # Port environment
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
 set_load 4 [all_outputs]
+# The top times each partition output pin against the cells' 320 ps slew limit, and an output
+# buffer may stand far from its pin, so the partition holds its output wires to that limit.
+set_max_transition 320 [all_outputs]
 
 # Port budgets
 # Each side of a partition boundary gets 40% of the period and the channel 20%,
