@@ -1,30 +1,30 @@
 name,figure,value
 hrw_lane,bench_lane_gbps,203.5
-hrw_lane,cell_area_um2,7623.02
+hrw_lane,cell_area_um2,7050.35
 hrw_lane,core_area_um2,21425.6
 hrw_lane,die_area_um2,22710
 hrw_lane,excepted_endpoints,0
 hrw_lane,exceptions,6
-hrw_lane,hold_slack_ns,0.006952
+hrw_lane,hold_slack_ns,0.010491
 hrw_lane,period_ns,1
-hrw_lane,power_mw,25.8174
-hrw_lane,setup_slack_ns,0.047128
+hrw_lane,power_mw,25.8489
+hrw_lane,setup_slack_ns,0.040637
 hrw_lane,synth_cells,30629
 hrw_lane,timed_endpoints,77472
-hrw_lane,wire_length_um,353438
+hrw_lane,wire_length_um,381194
 hrw_rules,bench_lane_gbps,203.5
-hrw_rules,cell_area_um2,2599.66
+hrw_rules,cell_area_um2,2519.47
 hrw_rules,core_area_um2,20928.2
 hrw_rules,die_area_um2,22509.7
 hrw_rules,excepted_endpoints,0
 hrw_rules,exceptions,6
-hrw_rules,hold_slack_ns,0.004355
+hrw_rules,hold_slack_ns,0.011974
 hrw_rules,period_ns,1
-hrw_rules,power_mw,47.9045
-hrw_rules,setup_slack_ns,0.037985
+hrw_rules,power_mw,47.8916
+hrw_rules,setup_slack_ns,0.041876
 hrw_rules,synth_cells,12194
 hrw_rules,timed_endpoints,29025
-hrw_rules,wire_length_um,559343
+hrw_rules,wire_length_um,575406
 hrw_top,bench_lane_gbps,203.5
 hrw_top,cell_area_um2,7641.84
 hrw_top,core_area_um2,137923
