@@ -263,26 +263,29 @@ eco: $(PNR_DIR)/5_4_eco.odb
 final: $(PNR_DIR)/6_final.gds
 picture: $(PNR_DIR)/6_final.png
 
-# Partition views for the top, from the routed partition
+# LEF and Liberty views of a routed level: a partition's for the top, and the top's for the chip
 abstract: $(PNR_DIR)/$(LEVEL).lef
 
 # The timing models are written without the port drivers, which would otherwise be counted
-# into every arc, the clock port's too, and each corner in a session of its own.
+# into every arc, the clock port's too, and each corner in a session of its own. A top's model
+# times its partitions through their own views of the same corner.
 abstract_view = STAGE_INPUT=$(PNR_DIR)/6_final.odb SDC_FILE=$(PNR_DIR)/views.sdc \
     ABSTRACT_SPEF=$(PNR_DIR)/6_final.spef $(2) ABSTRACT_LIB=$(PNR_DIR)/$(LEVEL)_$(1).lib \
     $(PNR) flow/abstract.tcl > $(PNR_DIR)/logs/abstract_$(1).log 2>&1
-$(PNR_DIR)/$(LEVEL).lef: $(PNR_DIR)/6_final.gds $(PNR_DIR)/6_final.odb flow/abstract.tcl flow/load.tcl $(SDC_FILE)
+ABSTRACT_PARTITION_VIEWS = $(foreach corner,slow fast typical,$(addsuffix _$(corner).lib,$(PARTITION_VIEWS)))
+$(PNR_DIR)/$(LEVEL).lef: $(PNR_DIR)/6_final.gds $(PNR_DIR)/6_final.odb flow/abstract.tcl flow/load.tcl $(SDC_FILE) \
+    $(ABSTRACT_PARTITION_VIEWS)
 	$(call if_changed,grep -v '^set_driving_cell' $(SDC_FILE) > $(PNR_DIR)/views.sdc && \
 	    $(call abstract_view,slow,ABSTRACT_LEF=$@) && \
-	    $(call abstract_view,fast,LIB_FILES="$(BC_LIB_FILES) $(MACRO_LIBS)") && \
-	    $(call abstract_view,typical,LIB_FILES="$(TC_LIB_FILES) $(MACRO_LIBS)"))
+	    $(call abstract_view,fast,LIB_FILES="$(FAST_LIB_FILES)") && \
+	    $(call abstract_view,typical,LIB_FILES="$(TC_LIB_FILES) $(MACRO_LIBS) $(addsuffix _typical.lib,$(PARTITION_VIEWS))"))
 
 # The top asks each partition's own run for its views, which rebuilds them only when stale. The
 # partition must not inherit the top's root delay.
 $(BUILD_DIR)/pnr/%.lef: FORCE
 	env -u CLOCK_ROOT_DELAY $(MAKE) LEVEL=$(notdir $*) abstract
 
-$(BUILD_DIR)/pnr/%_slow.lib: $(BUILD_DIR)/pnr/%.lef
+$(BUILD_DIR)/pnr/%_slow.lib $(BUILD_DIR)/pnr/%_fast.lib $(BUILD_DIR)/pnr/%_typical.lib: $(BUILD_DIR)/pnr/%.lef
 	@test -f $@
 
 .PHONY: FORCE
