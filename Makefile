@@ -334,3 +334,6 @@ endif
 
 # The 1.04 GHz timing-ECO revision on the routed base
 include eco/eco.mk
+
+# Views for chip integration, of the base and the revision
+include scripts/handoff.mk
