@@ -1332,7 +1332,7 @@ Power grid
 ==========
 
 Partitions route on M1 to M6 and bring their power pins out on M6. Inside a partition the standard-cell rails on
-M1 and M2 connect through M5 straps (0.12 um wide, 2.16 um pitch) to M6 straps (0.288 um wide, 4.32 um pitch),
+M1 and M2 connect through M5 straps (0.12 um wide, 5.4 um pitch) to M6 straps (0.288 um wide, 5.4 um pitch),
 which also cross all fakerams. The top routes on M1 to M7 and reaches the partitions' M6 power pins from its M7
 straps.
 
@@ -1340,14 +1340,14 @@ The static IR-drop limit is 2.5% per rail for the whole block, with 2.5 mW for e
 add, so we share the limit out: 1.0% to each partition and 1.5% to the top.
 
 The top is fed as the chip grid above M7 would feed it, at feed points on its M7 straps. The M7 straps are 0.544 um
-wide with a VDD and a VSS strap every 10.24 um (160 M7 tracks), and the feed points lie every 43.2 um (160 cell
+wide with a VDD and a VSS strap every 10.8 um, and the feed points lie every 43.2 um (160 cell
 rows) along each strap. The pitch comes from the drop along a strap between two feed points. We estimate about 140
 mW for the block (50 mW in the 20 SRAMs and about 0.8 uW per cell for the logic), or 200 mA at 0.7 V over 0.125
-mm², which is 1.6 uA per um². A strap then carries 1.6 × 10.24 = 16.4 uA per um of its length. M7 has about 0.40
+mm², which is 1.6 uA per um². A strap then carries 1.6 × 10.8 = 17.3 uA per um of its length. M7 has about 0.40
 ohm per square, so a 0.544 um strap has 0.74 ohm per um. Fed at both ends of a span d, the drop in the middle is
-``i × r × d² / 8``, which for d = 43.2 um is 16.4e-6 × 0.74 × 43.2² / 8 = 2.8 mV, or 0.4% of 0.7 V. That leaves
+``i × r × d² / 8``, which for d = 43.2 um is 17.3e-6 × 0.74 × 43.2² / 8 = 3.0 mV, or 0.4% of 0.7 V. That leaves
 about 1.1% of the share of the top for its vias and lower layers. The first synthesis counts are well above the
-planned ones, but even at 1.5 times this current density the strap drop is 4.2 mV (0.6%). These power figures
+planned ones, but even at 1.5 times this current density the strap drop is 4.5 mV (0.6%). These power figures
 are estimates until the first power analysis with the workload activity.
 
 

@@ -20,98 +20,102 @@ clock, a synchronizer (crossing), a partition pin at the top, or a logic gate (o
 
    * - Class
      - Lane, release-1
-     - Lane, closure-3
+     - Lane, closure-4
      - Rules, release-1
      - Rules, closure-3
      - Top, release-1
-     - Top, closure-3
+     - Top, closure-4
    * - scan input
      - 9,761
-     - 413
+     - 410
      - 372
      - 31
      - 3,192
-     - 469
+     - 336
    * - input port
      - 1,003
-     - 1,381
+     - 1,205
      - 604
      - 578
      - 3,596
-     - 6,927
+     - 4,068
    * - RAM input
      - 603
-     - 380
+     - 472
      - 1,264
      - 619
      -
      -
    * - D behind clock gate
      - 105
-     - 62
+     - 71
      - 22
      - 42
      - 4,684
-     - 8,998
+     - 6,070
    * - D, free clock
      - 262
-     - 377
+     - 367
      - 3
      - 13
      - 156
-     - 419
+     - 332
    * - crossing
      -
      -
      -
      -
      - 433
-     - 1,188
-   * - partition output, output port
+     - 1,202
+   * - partition pins and output ports
      -
      -
      -
      -
      - 7,988
-     - 11,126
+     - 9,569
    * - logic gate (other) and mixed
      - 279
-     - 600
+     - 448
      - 67
      - 60
      - 600
-     - 2,769
+     - 3,072
    * - total
      - 12,013
-     - 3,213
+     - 2,973
      - 2,332
      - 1,343
      - 20,649
-     - 31,896
+     - 24,649
+
+The rule partition of closure-3 is the layout of closure-4 too: rebuilt from the closure-4 commit, its DEF is the
+same file.
 
 Scan inputs. The chains were stitched by location after global placement, before the tree existed, so nearly
 every step from one scan flop to the next ran between two leaf nets (``runs/scan_order.rst``). The flow now
 reorders every chain leaf net by leaf net right after the tree (``flow/scan_reorder.tcl``, at every level and on the
 top's own chains), keeping each chain's flops and ends and the rule that no chain ends on a synchronizer's first
 stage. In the lane 764 of 12,435 steps still cross between leaf nets, and the scan-input hold buffers fell from
-9,761 to 413. The scan flush passes on every chain of the partitions of closure-3.
+9,761 to 410. The scan flush passes on every chain of the partitions of closure-3.
 
 RAM inputs. Each RAM clock pin hangs on a tree net earlier than the flops' mean arrival. At 60 ps, 422 of the
 lane's 570 RAM input pins still needed buffers; at 90 ps the lane's count fell to 338 (lane-util-3) and the rule
 partition's from 1,249 to 619 (closure-3). Hung straight on the earlier trunk nets, the lane's three RAM clock pins
 then loaded them, and the port registers below came up to 62.7 ps after the mean at sign-off, over the 50 ps limit
 (235 of 2,328 port registers, closure-3). The rule partition had met the same fault before and drives each RAM clock
-through a buffer of its own; the lane now does too (closure-4).
+through a buffer of its own; the lane now does too (closure-4, port skew 11.6 ps at sign-off, 472 RAM input
+buffers).
 
 Input ports. The partition port budgets give 0 ps of minimum input delay from the mean clock arrival, and a port
 register clocked after the mean needs the difference, its hold time and the hold uncertainty in buffers. This is
 now the lane's largest class. The sign-off command holds port registers within 50 ps of the mean, which leaves
 this class as it is; it stays open.
 
-The top. Its classes grew from release-1 to closure-3 in every class but the scan inputs. The global route stage
+The top. Its classes grew from release-1 to closure-4 in every class but the scan inputs. The global route stage
 inserts 9,500 to 12,300 of them for 1,700 to 2,000 endpoints, and the last repair thousands more for the test modes
-(below). They follow the partitions' timing views: with the closure-1 views the top held 23,746, with the
-closure-3 views 31,896. We have not traced the class to its cause yet; the likely one is the top's tree against
+(below). They follow the partitions' timing views: the top held 23,746 with the closure-1 views, 31,896 with those
+of closure-3 and 24,649 with those of closure-4. We have not traced the class to its cause yet; the likely one is the top's tree against
 the clock latencies that the partitions' views give, and the egress registers in the side strips, which are
 clocked about 100 ps before the mean (the top's worst setup path, ``egr3_tready`` into an egress entry, carries
 two hold cells). The top has no utilization target, and its routing stays clean only after a second pass of the

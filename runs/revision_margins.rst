@@ -24,79 +24,79 @@ SS and hold at FF, each over every endpoint of the mode, and a failing endpoint 
      - Failing
    * - hrw_lane
      - func
-     - +31.7
+     - +25.2
      - 0.0
      - 0
-     - +7.0
+     - +10.5
      - 0.0
      - 0
    * - hrw_lane
      - shift
-     - +3377.1
+     - +3370.6
      - 0.0
      - 0
-     - +7.0
+     - +10.5
      - 0.0
      - 0
    * - hrw_lane
      - capture
-     - +3377.1
+     - +3370.6
      - 0.0
      - 0
-     - +7.0
+     - +10.5
      - 0.0
      - 0
    * - hrw_rules
      - func
-     - +22.6
+     - +26.5
      - 0.0
      - 0
-     - +4.4
+     - +12.0
      - 0.0
      - 0
    * - hrw_rules
      - shift
-     - +3368.0
+     - +3371.9
      - 0.0
      - 0
-     - +4.4
+     - +12.0
      - 0.0
      - 0
    * - hrw_rules
      - capture
-     - +3368.0
+     - +3371.9
      - 0.0
      - 0
-     - +4.4
+     - +12.0
      - 0.0
      - 0
    * - hrw_top
      - func
-     - -6.8
-     - -204.3
-     - 75
-     - +9.4
+     - -6.2
+     - -51.9
+     - 22
+     - +10.6
      - 0.0
      - 0
    * - hrw_top
      - shift
-     - +4459.0
+     - +3986.3
      - 0.0
      - 0
-     - +1.8
+     - +5.5
      - 0.0
      - 0
    * - hrw_top
      - capture
-     - +4459.0
+     - +3986.3
      - 0.0
      - 0
-     - +1.8
+     - +5.5
      - 0.0
      - 0
 
-The run was made at commit 52b5ee5 of the constraints and configurations, on layouts that the
-base flow built at commit 4a4fd9f:
+The run was made at commit 44259b5 of the constraints and configurations, on layouts that the
+base flow built at commit 44259b5:
 
 .. list-table::
    :header-rows: 1
@@ -108,18 +108,18 @@ base flow built at commit 4a4fd9f:
      - Written
      - Slack check
    * - hrw_lane
-     - ``build/base/hrw_lane/6_final.def``
-     - 717422ea9bb09557
-     - 2026-12-25 11:50
+     - ``build/pnr/hrw_lane/6_final.def``
+     - 54328b6541666b92
+     - 2026-12-26 01:37
      - pass
    * - hrw_rules
-     - ``build/base/hrw_rules/6_final.def``
-     - b8bbd4c5dc28e00b
-     - 2026-12-25 11:33
+     - ``build/pnr/hrw_rules/6_final.def``
+     - 991add1363f41f17
+     - 2026-12-26 00:46
      - pass
    * - hrw_top
-     - ``build/base/hrw_top/6_final.def``
-     - 05e70a9d8d64e7ab
-     - 2026-12-25 13:54
+     - ``build/pnr/hrw_top/6_final.def``
+     - 32ad2962b7ed61c3
+     - 2026-12-26 02:10
      - fail
 
