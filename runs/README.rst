@@ -715,3 +715,15 @@ the named commit, with ``ECO_BASE`` set to copies of the base layouts that commi
      - 58,643
      - 137,923
      - revision_eco
+   * - eco-top-2
+     - ebd0251
+     - hrw_top
+     - revision round on closure-4 at 961.5 ps; sign-off check of timing, frozen and goals passes
+     - +5.0
+     - 0
+     - +5.5
+     -
+     -
+     - 62,364 (116 swapped)
+     - 137,923
+     - revision_eco

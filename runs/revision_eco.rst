@@ -198,3 +198,41 @@ Not checked
   nets is not among the round's moves.
 * The round's figures after sizing use the flow's extraction for every net. Only the sign-off check stands
   for the revised layout.
+
+Rounds on the closure-4 base (eco-top-2)
+========================================
+
+The same rounds were run again on the closure-4 layouts (commit 4cd1aa8, built in ``build/pnr``), with ``make
+eco-hrw_lane``, ``eco-hrw_rules`` and ``eco-hrw_top`` at commit ebd0251, four threads each. The lane (+25.2 ps)
+and the rule partition (+26.5 ps) meet the revision and were written back unchanged. The top, timed with their
+revised views, missed by 6.2 ps; the round swapped 116 cells to SLVT and changed nothing else.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Top, closure-4 base
+     - Setup WNS at SS (ps)
+     - Setup TNS (ps)
+     - Failing ends
+     - Hold at FF, func / shift / capture (ps)
+     - Cells changed
+     - SLVT share
+   * - before (round's own timing)
+     - -6.22
+     - -126.25
+     - 54
+     - +10.57 / +5.48 / +5.48
+     -
+     - 0%
+   * - after (round's own timing)
+     - +5.04
+     - 0
+     - 0
+     - +10.57 / +5.48 / +5.48
+     - 116 of 62,364 (0.19%)
+     - 0.19%
+
+``make eco-check-hrw_top`` (the sign-off command with ``--only`` placement, frozen, bench, parasitics, slack and
+goals, on the revision's configuration) passed every item: setup +5.0 ps and hold +5.5 ps over every mode and
+corner at 961.5 ps, frozen 7 of 7, goals 4 of 4 with a changed share of 0.186%. No whole sign-off run of the
+revised levels has been made; the unchanged partitions meet the refusal of the frozen check described above.
