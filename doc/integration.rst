@@ -355,9 +355,8 @@ The outlines are frozen and the revision keeps them:
      - ``u_rules``
 
 Figures are the sign-off command's unless another check is named, setup at SS and hold at FF. Each names its
-commit and run, which the run list (Runs) describes. The revision's runs so far were made on the base layouts that
-commit 4a4fd9f built, not on the closure-4 layouts, and ``make handoff`` runs its rounds again on the base in
-``build/pnr``.
+commit and run, which the run list (Runs) describes. The revision's figures are from its margins and its round on the
+closure-4 layouts, and ``make handoff`` runs the rounds again on the base in ``build/pnr``.
 
 .. list-table::
    :header-rows: 1
@@ -368,23 +367,23 @@ commit 4a4fd9f built, not on the closure-4 layouts, and ``make handoff`` runs it
      - Revision, 1.04 GHz
    * - ``hrw_lane`` setup, hold
      - +40.6 ps, +10.5 ps, SIGNOFF PASS (4cd1aa8, closure-4)
-     - +31.7 ps, +7.0 ps on the base layout (52b5ee5, margins-r104), which the round left unchanged
-       (66b41e1, eco-lane-1)
+     - +25.2 ps, +10.5 ps on the closure-4 layout (44259b5, margins-r104), which the round left unchanged
+       (ebd0251, eco-top-2)
    * - ``hrw_rules`` setup, hold
      - +41.9 ps, +12.0 ps, SIGNOFF PASS (d0fb7de, closure-3, the same layout at 4cd1aa8)
-     - +22.6 ps, +4.4 ps on the base layout (52b5ee5, margins-r104), which the round left unchanged
-       (66b41e1, eco-rules-1)
+     - +26.5 ps, +12.0 ps on the closure-4 layout (44259b5, margins-r104), which the round left unchanged
+       (ebd0251, eco-top-2)
    * - ``hrw_top`` setup, hold
      - not yet recorded for closure-4, whose top passes its slack, electrical and routing checks
-     - -6.8 ps at 75 endpoints on the base layout (52b5ee5, margins-r104), and +4.1 ps, +1.8 ps after the round,
-       which swapped 134 cells (0.23%) to SLVT (66b41e1, eco-top-1)
+     - -6.2 ps at 22 endpoints on the closure-4 layout (44259b5, margins-r104), and +5.0 ps, +5.5 ps after the
+       round, which swapped 116 cells (0.19%) to SLVT (ebd0251, eco-top-2)
    * - Flat timing, every mode
      - func setup +12.7 ps and hold +10.5 ps, shift and capture hold +5.5 ps (4cd1aa8, closure-4,
        ``make flat-timing``)
      - not run
    * - Lane throughput, least of four lanes
      - 203.5 Gb/s against 200 (4cd1aa8, closure-4)
-     - 203.5 Gb/s (66b41e1, eco-top-1), measured by the bench at its own 1.0 ns clock
+     - 203.5 Gb/s (ebd0251, eco-top-2), measured by the bench at its own 1.0 ns clock
    * - Power
      - lane 25.849 mW (4cd1aa8, closure-4), rule partition 47.892 mW (d0fb7de, closure-3). The top is not yet
        recorded for closure-4 (162.62 mW with the partitions in release-2, c80357b).
@@ -412,7 +411,6 @@ Open items
   whole run of a level whose round changed nothing meets the frozen check's refusal to compare a layout with itself
   (run record "First ECO rounds of the 1.04 GHz revision", section "Lane (eco-lane-1)"). The revision is not
   signed off.
-* The revision's rounds have not been run on the closure-4 layouts, and flat timing of the revised levels together
-  has not been run.
+* Flat timing of the revised levels together has not been run.
 * ``make handoff`` has not been run whole. Its copy was tried on copies of one routed build of every level, with
   the base layouts standing in for the revision's rounds.
