@@ -183,7 +183,7 @@ out because the drops of the levels add:
    * - ``hrw_top``
      - M7
      - 1.5%
-     - not yet recorded for the closure-4 layouts
+     - 0.76% (4cd1aa8, closure-4)
    * - ``hrw_lane``
      - M6
      - 1.0%
@@ -374,7 +374,7 @@ closure-4 layouts, and ``make handoff`` runs the rounds again on the base in ``b
      - +26.5 ps, +12.0 ps on the closure-4 layout (44259b5, margins-r104), which the round left unchanged
        (ebd0251, eco-top-2)
    * - ``hrw_top`` setup, hold
-     - not yet recorded for closure-4, whose top passes its slack, electrical and routing checks
+     - +13.0 ps, +5.5 ps, SIGNOFF PASS (4cd1aa8, closure-4)
      - -6.2 ps at 22 endpoints on the closure-4 layout (44259b5, margins-r104), and +5.0 ps, +5.5 ps after the
        round, which swapped 116 cells (0.19%) to SLVT (ebd0251, eco-top-2)
    * - Flat timing, every mode
@@ -385,8 +385,8 @@ closure-4 layouts, and ``make handoff`` runs the rounds again on the base in ``b
      - 203.5 Gb/s against 200 (4cd1aa8, closure-4)
      - 203.5 Gb/s (ebd0251, eco-top-2), measured by the bench at its own 1.0 ns clock
    * - Power
-     - lane 25.849 mW (4cd1aa8, closure-4), rule partition 47.892 mW (d0fb7de, closure-3). The top is not yet
-       recorded for closure-4 (162.62 mW with the partitions in release-2, c80357b).
+     - lane 25.849 mW (4cd1aa8, closure-4), rule partition 47.892 mW (d0fb7de, closure-3), top with the
+       partitions 162.57 mW (4cd1aa8, closure-4)
      - not measured
 
 The power figures are from the sign-off excerpts of those runs. Their activity comes from a run without cell
@@ -401,7 +401,6 @@ Open items
   closure-4 against 48% within one point, which three attempts missed (run record "Closure at 1.0 GHz: hold and
   utilization", section "Lane utilization, three attempts"). ``make signoff`` has not been run from a clean
   checkout since release-1 (c80357b).
-* The top's timing, clock and IR-drop figures of closure-4 are not yet recorded.
 * Two classes of hold buffers stay open (run record "Closure at 1.0 GHz: hold and utilization", section "Hold
   buffers by class"). The buffers on input port paths, which the 0 ps minimum input delay of the port budgets
   calls for, are now the lane's largest class, and the top's hold buffers grow with the partitions' views for a

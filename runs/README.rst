@@ -727,3 +727,39 @@ the named commit, with ``ECO_BASE`` set to copies of the base layouts that commi
      - 62,364 (116 swapped)
      - 137,923
      - revision_eco
+   * - closure-4
+     - 4cd1aa8
+     - hrw_lane
+     - GDS; whole sign-off run, SIGNOFF PASS (28 checks), 49.41%
+     - +40.6
+     - 0
+     - +10.5
+     -
+     - 0
+     - 37,031
+     - 21,426
+     - closure
+   * - closure-4
+     - 4cd1aa8
+     - hrw_rules
+     - whole sign-off run of the closure-3 layout, which 4cd1aa8 rebuilds unchanged; SIGNOFF PASS (28 checks), 55.65%
+     - +41.9
+     - 0
+     - +12.0
+     -
+     - 0
+     - 17,383
+     - 20,928
+     - closure
+   * - closure-4
+     - 4cd1aa8
+     - hrw_top
+     - GDS; whole sign-off run, SIGNOFF PASS (29 checks)
+     - +13.0
+     - 0
+     - +5.5
+     -
+     - 0
+     - 62,364
+     - 137,923
+     - closure

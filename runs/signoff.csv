@@ -26,16 +26,16 @@ hrw_rules,synth_cells,12194
 hrw_rules,timed_endpoints,29025
 hrw_rules,wire_length_um,575406
 hrw_top,bench_lane_gbps,203.5
-hrw_top,cell_area_um2,7641.84
+hrw_top,cell_area_um2,7935.98
 hrw_top,core_area_um2,137923
 hrw_top,die_area_um2,141205
 hrw_top,excepted_endpoints,1386
 hrw_top,exceptions,10
-hrw_top,hold_slack_ns,0.001773
+hrw_top,hold_slack_ns,0.005535
 hrw_top,max_delays_ns,1
 hrw_top,period_ns,1
-hrw_top,power_mw,162.622
-hrw_top,setup_slack_ns,0.012424
-hrw_top,synth_cells,29416
+hrw_top,power_mw,162.572
+hrw_top,setup_slack_ns,0.013035
+hrw_top,synth_cells,29519
 hrw_top,timed_endpoints,73371
-hrw_top,wire_length_um,485759
+hrw_top,wire_length_um,500529
