@@ -15,7 +15,8 @@ SCAN_PARTITIONS_hrw_top = hrw_lane hrw_rules
 scan_netlists = $(SCAN_NETLIST_$(1)) $(foreach partition,$(SCAN_PARTITIONS_$(1)),$(SCAN_NETLIST_$(partition)))
 
 # Models
-# The kit's models carry the RVT names, so the copies are renamed to the LVT cells of the netlists.
+# The kit's models carry the RVT names, so the copies are renamed to the LVT cells of the netlists,
+# and, for a revision with SLVT cells, to those too (the second copies without the shared primitives).
 # Clock and data are both ideal, so each scan flop gets a clock-to-output delay (ns) of its own. Otherwise
 # a flop at the end of a deep clock branch could take its neighbour's new value in the same time step.
 SCAN_CELL_MODELS = $(sort $(wildcard $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_*.v))
@@ -34,6 +35,13 @@ for model in $(SCAN_CELL_MODELS); do \
       $$model > $(3)/cells/$$(basename $$model); \
 done
 grep -q 'buf #($(SCAN_CLOCK_TO_OUTPUT)) (QN' $(3)/cells/*SEQ*.v
+if grep -qw '[A-Za-z0-9]*_ASAP7_75t_SL' $(2); then \
+  for model in $(SCAN_CELL_MODELS); do \
+    sed -e '/^primitive/,/^endprimitive/d' -e 's/_ASAP7_75t_R\b/_ASAP7_75t_SL/g' \
+        -e '/^module SDFH/,/^endmodule/s/buf (QN, int_fwire_IQN);/buf #($(SCAN_CLOCK_TO_OUTPUT)) (QN, int_fwire_IQN);/' \
+        $$model > $(3)/cells/slvt_$$(basename $$model); \
+  done; \
+fi
 status=0; $(PYTHON_EXE) scripts/scan_chains.py trace --out $(3) $(2) > $(3)/trace.log || status=$$?; \
     cat $(3)/trace.log; echo $$status > $(3)/trace.status
 printf '%s\n' +incdir+$(3) $(3)/cells/*.v $(SCAN_MEMORY_MODELS) $(2) tb/scan/hrw_scan_tb.sv > $(3)/files.f
