@@ -408,9 +408,13 @@ write_verilog -remove_cells [concat $::env(TAP_CELL_NAME) $fill_cells] $final.v
 
 # Timing after the round
 # With swaps alone every net keeps its wires, so sign-off's parasitics of the base still hold.
-# Rerouted nets need the layout's own extraction, which then stands for every net.
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $final.spef
+# Rerouted nets need an extraction of the revised layout, which then stands for every net. It is
+# the open extractor's in a session of its own, as in the base flow: the layout tool's own
+# extractor reads about 9% more wire capacitance than sign-off, and the SPEF written here also
+# feeds a partition's views at the revision. The session reads the SLVT layouts too.
+source $::env(FLOW_DIR)/wires.tcl
+set ::env(ADDITIONAL_LEFS) [concat $::env(ADDITIONAL_LEFS) $::env(SLVT_LEF)]
+extract_wires $final.spef
 if {$sized} {
     read_spef -name slow $final.spef
     read_spef -name fast $final.spef
