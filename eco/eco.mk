@@ -11,7 +11,7 @@ ECO_BASE ?= $(BUILD_DIR)/pnr
 # The commit that a record names; its own records aside, a changed working tree is marked.
 ECO_COMMIT = $(shell git rev-parse --short HEAD)$(shell git diff --quiet HEAD -- . ':!runs' || echo -dirty)
 ECO_BASE_COMMIT ?= $(ECO_COMMIT)
-ECO_DIR = $(BUILD_DIR)/eco
+ECO_DIR ?= $(BUILD_DIR)/eco
 MARGINS_DIR = $(BUILD_DIR)/eco/margins
 SIGNOFF_JOBS ?= 4
 
@@ -37,7 +37,7 @@ revision-margins: $(REVISION_SDC_FILES)
 	    > runs/revision_margins.rst
 endif
 
-ECO_LEVEL_TARGETS = eco margins eco-check eco-signoff eco-equivalence
+ECO_LEVEL_TARGETS = eco margins eco-check eco-signoff eco-equivalence eco-count
 $(foreach target,$(ECO_LEVEL_TARGETS),$(addprefix $(target)-,$(LEVELS))):
 	$(MAKE) LEVEL=$(lastword $(subst -, ,$@)) revision-$(patsubst %-$(lastword $(subst -, ,$@)),%,$@)
 
@@ -171,9 +171,65 @@ revision-eco-check: $(ECO_OUTPUT)
 revision-eco-signoff: revision-eco
 	signoff run $(ECO_CONFIG) -D eco=$(ECO_LEVEL_DIR) $(call partition_vars,$(ECO_DIR)) -j $(SIGNOFF_JOBS)
 
+# The round's change count from the two layouts, against the revision's bars. For a round that
+# changed nothing it is also the frozen check that sign-off cannot make on a layout equal to its start.
+.PHONY: revision-eco-count
+revision-eco-count: $(ECO_OUTPUT)
+	$(PYTHON_EXE) scripts/eco_count.py $(ECO_LEVEL_DIR)/base.def $(ECO_LEVEL_DIR)/6_final.def \
+	    --changes $(ECO_LEVEL_DIR)/changes.tsv --change-share $(REVISION_CHANGE_SHARE) --slvt-share $(REVISION_SLVT_SHARE) \
+	    | tee $(ECO_LEVEL_DIR)/logs/count.log
+	grep -q "^eco count: passed" $(ECO_LEVEL_DIR)/logs/count.log
+
 # Equivalence of the revised netlist with the base's, register by register
 .PHONY: revision-eco-equivalence
 revision-eco-equivalence: $(ECO_OUTPUT)
 	$(call netlist_equivalence,$(realpath $(ECO_LEVEL_DIR))/equivalence,$(ECO_BASE_DIR)/6_final.v,$(ECO_LEVEL_DIR)/6_final.v,\
 	    $(WC_LIB_FILES) $(call slvt,$(WC_LIB_FILES)) $(MACRO_LIBS) $(call revised_views,$(ECO_DIR),slow))
+endif
+
+# Bad rounds on a lane layout, which the change count must fail: 2,000 cells swapped to SLVT and
+# listed (over 4% of a lane's cells); one cell swapped but not listed; one pin moved with no cell changed.
+# CI gives it the placed lane.
+ifndef LEVEL
+ECO_COUNT_CASE_DIR = $(BUILD_DIR)/eco/count_case
+ECO_COUNT_BASE ?= $(ECO_BASE)/hrw_lane/6_final.def
+.PHONY: eco-count-case
+eco-count-case: $(ECO_COUNT_BASE)
+	rm -rf $(ECO_COUNT_CASE_DIR)
+	mkdir -p $(ECO_COUNT_CASE_DIR)
+	printf 'instance\tbase\trevision\tkind\n' > $(ECO_COUNT_CASE_DIR)/none.tsv
+	awk '/^COMPONENTS /{c=1} /^END COMPONENTS/{c=0} c && n < 2000 && $$1 == "-" && $$3 ~ /^(BUF|INV|AND|OR|NAND|NOR)[^ ]*_ASAP7_75t_L$$/ \
+	    { b = $$3; sub(/_L$$/, "_SL", $$3); print $$2 "\t" b "\t" $$3 "\tswap" > "$(ECO_COUNT_CASE_DIR)/many.tsv.body"; n++ } { print }' \
+	    $(ECO_COUNT_BASE) > $(ECO_COUNT_CASE_DIR)/many.def
+	cat $(ECO_COUNT_CASE_DIR)/none.tsv $(ECO_COUNT_CASE_DIR)/many.tsv.body > $(ECO_COUNT_CASE_DIR)/many.tsv
+	! $(PYTHON_EXE) scripts/eco_count.py $(ECO_COUNT_BASE) $(ECO_COUNT_CASE_DIR)/many.def \
+	    --changes $(ECO_COUNT_CASE_DIR)/many.tsv > $(ECO_COUNT_CASE_DIR)/many.log
+	grep -q "^FAIL: changed share 0.0[5-9][0-9]* (2000 of " $(ECO_COUNT_CASE_DIR)/many.log
+	awk '/^COMPONENTS /{c=1} /^END COMPONENTS/{c=0} c && !n && $$1 == "-" && $$3 ~ /^BUF[^ ]*_ASAP7_75t_L$$/ { sub(/_L$$/, "_SL", $$3); n++ } { print }' \
+	    $(ECO_COUNT_BASE) > $(ECO_COUNT_CASE_DIR)/unlisted.def
+	! $(PYTHON_EXE) scripts/eco_count.py $(ECO_COUNT_BASE) $(ECO_COUNT_CASE_DIR)/unlisted.def \
+	    --changes $(ECO_COUNT_CASE_DIR)/none.tsv > $(ECO_COUNT_CASE_DIR)/unlisted.log
+	grep -q "^FAIL: the round's list names 0 cells, the layouts differ in 1 " $(ECO_COUNT_CASE_DIR)/unlisted.log
+	awk '/^PINS /{c=1} c && !n && match($$0, /(PLACED|FIXED) \( -?[0-9]+ /) { \
+	    split(substr($$0, RSTART, RLENGTH), f, " "); sub(/(PLACED|FIXED) \( -?[0-9]+ /, f[1] " ( " f[3] + 1 " "); n++ } { print }' \
+	    $(ECO_COUNT_BASE) > $(ECO_COUNT_CASE_DIR)/pin_moved.def
+	! $(PYTHON_EXE) scripts/eco_count.py $(ECO_COUNT_BASE) $(ECO_COUNT_CASE_DIR)/pin_moved.def \
+	    --changes $(ECO_COUNT_CASE_DIR)/none.tsv > $(ECO_COUNT_CASE_DIR)/pin_moved.log
+	grep -q "^FAIL: no cell changed, but the revised layout differs from the base's" $(ECO_COUNT_CASE_DIR)/pin_moved.log
+	@echo "eco count case: all three bad rounds failed as expected"
+endif
+
+# The project's own checks on the revision: the base's targets on the revised layouts, with the
+# revision's constraints and the SLVT libraries. The four-state reset check runs on the RTL, which
+# both revisions share.
+ifndef LEVEL
+REVISION_CHECK_VARS = CHECK_REVISION=$(REVISION) CHECK_LAYOUTS=$(ECO_DIR) CHECKS_DIR=$(BUILD_DIR)/checks/$(REVISION) \
+    SCAN_DIR=$(BUILD_DIR)/scan/$(REVISION) $(foreach level,$(LEVELS),SCAN_NETLIST_$(level)=$(ECO_DIR)/$(level)/6_final.v)
+.PHONY: revision-flat-timing $(addprefix revision-physical-checks-,$(LEVELS)) $(addprefix revision-scan-flush-,$(LEVELS))
+revision-flat-timing:
+	$(MAKE) $(REVISION_CHECK_VARS) flat-timing
+$(addprefix revision-physical-checks-,$(LEVELS)): revision-physical-checks-%:
+	$(MAKE) $(REVISION_CHECK_VARS) physical-checks-$*
+$(addprefix revision-scan-flush-,$(LEVELS)): revision-scan-flush-%:
+	$(MAKE) $(REVISION_CHECK_VARS) scan-flush-$*
 endif

@@ -8,15 +8,22 @@ TIMING_CORNERS = slow fast
 # A setting of a level, read from its config.mk, since only one level's settings are loaded at a time
 level_setting = $(shell sed -n 's/^\(export \)\{0,1\}$(2) = //p' flow/$(1)/config.mk)
 
+# A revision is checked by the same targets: CHECK_REVISION names its constraints
+# (LEVEL.MODE.REVISION.sdc) and adds the SLVT libraries, and CHECK_LAYOUTS holds its finished levels.
+CHECK_REVISION ?=
+CHECK_LAYOUTS ?= $(BUILD_DIR)/pnr
+mode_sdc = constraints/$(1).$(2)$(if $(CHECK_REVISION),.$(CHECK_REVISION)).sdc
+with_slvt = $(1) $(if $(CHECK_REVISION),$(subst _LVT_,_SLVT_,$(1)))
+
 # Finished views of every level; each may be given on the command line
 $(foreach level,$(LEVELS),\
-  $(eval FINAL_DB_$(level) ?= $(BUILD_DIR)/pnr/$(level)/6_final.odb)\
-  $(eval FINAL_NETLIST_$(level) ?= $(BUILD_DIR)/pnr/$(level)/6_final.v)\
-  $(eval FINAL_SPEF_$(level) ?= $(BUILD_DIR)/pnr/$(level)/6_final.spef))
+  $(eval FINAL_DB_$(level) ?= $(CHECK_LAYOUTS)/$(level)/6_final.odb)\
+  $(eval FINAL_NETLIST_$(level) ?= $(CHECK_LAYOUTS)/$(level)/6_final.v)\
+  $(eval FINAL_SPEF_$(level) ?= $(CHECK_LAYOUTS)/$(level)/6_final.spef))
 
-mode_constraints = $(foreach mode,$(TIMING_MODES),constraints/$(1).$(mode).sdc)
+mode_constraints = $(foreach mode,$(TIMING_MODES),$(call mode_sdc,$(1),$(mode)))
 macro_views = $(call macro_libs,$(call level_setting,$(1),MACROS))
-partition_views = $(foreach partition,$(call level_setting,$(1),PARTITIONS),$(BUILD_DIR)/pnr/$(partition)/$(partition)_slow.lib)
+partition_views = $(foreach partition,$(call level_setting,$(1),PARTITIONS),$(CHECK_LAYOUTS)/$(partition)/$(partition)_slow.lib)
 
 # Physical checks
 PHYSICAL_CHECKS = $(addprefix physical-checks-,$(LEVELS))
@@ -26,7 +33,7 @@ physical-checks: $(PHYSICAL_CHECKS)
 $(PHYSICAL_CHECKS): physical-checks-%:
 	@mkdir -p $(CHECKS_DIR)
 	CHECK_INPUT=$(FINAL_DB_$*) SPEF_FILE=$(FINAL_SPEF_$*) SDC_FILES="$(call mode_constraints,$*)" \
-	LIB_FILES="$(WC_LIB_FILES) $(call macro_views,$*) $(call partition_views,$*)" \
+	LIB_FILES="$(call with_slvt,$(WC_LIB_FILES)) $(call macro_views,$*) $(call partition_views,$*)" \
 	$(if $(call level_setting,$*,CHANNEL_LIMIT),CHANNEL_LIMIT=$(call level_setting,$*,CHANNEL_LIMIT)) \
 	    $(PNR) scripts/physical_checks.tcl 2>&1 | tee $(CHECKS_DIR)/physical_$*.log
 
@@ -46,7 +53,7 @@ physical-checks-case:
 FLAT_TOP = hrw_top
 FLAT_PARTITIONS = $(call level_setting,$(FLAT_TOP),PARTITIONS)
 FLAT_MACRO_VIEWS = $(sort $(foreach partition,$(FLAT_PARTITIONS),$(call macro_views,$(partition))))
-corner_views = $(if $(filter slow,$(1)),$(WC_LIB_FILES),$(BC_LIB_FILES)) $(FLAT_MACRO_VIEWS)
+corner_views = $(call with_slvt,$(if $(filter slow,$(1)),$(WC_LIB_FILES),$(BC_LIB_FILES))) $(FLAT_MACRO_VIEWS)
 
 # Drivers that may lack parasitics, beyond those whose nets have no load
 UNANNOTATED_ALLOWANCE = 0
@@ -54,7 +61,7 @@ UNANNOTATED_ALLOWANCE = 0
 # $(1): mode, $(2): corner
 define flat_timing
 DESIGN_NAME=$(FLAT_TOP) PARTITIONS="$(FLAT_PARTITIONS)" \
-SDC_FILE=constraints/$(FLAT_TOP).$(1).sdc TIMING_CORNER=$(2) LIB_FILES="$(call corner_views,$(2))" \
+SDC_FILE=$(call mode_sdc,$(FLAT_TOP),$(1)) TIMING_CORNER=$(2) LIB_FILES="$(call corner_views,$(2))" \
 $(foreach level,$(FLAT_TOP) $(FLAT_PARTITIONS),NETLIST_$(level)=$(FINAL_NETLIST_$(level)) SPEF_$(level)=$(FINAL_SPEF_$(level))) \
 UNANNOTATED_ALLOWANCE=$(UNANNOTATED_ALLOWANCE) REPORTS_DIR=$(FLAT_DIR) \
     $(PNR) scripts/flat_timing.tcl > $(FLAT_DIR)/$(1)_$(2).log 2>&1

@@ -63,6 +63,7 @@ step synth_rules make synth-hrw_rules
 step synth_top make synth-hrw_top
 step flow_lane make ci-flow
 step physical_checks_case make physical-checks-case
+step eco_count_case make eco-count-case ECO_COUNT_BASE=build/pnr/hrw_lane/3_2_stitch.def
 
 # Constraints and taps before routing at every level
 signoff_step early_lane run signoff/hrw_lane.toml --early build/pnr/hrw_lane/3_2_stitch.def -j 8

@@ -1,7 +1,10 @@
 # Flat timing of the top with every partition's own netlist and parasitics, one mode at one corner
 
 set top $::env(DESIGN_NAME)
-set mode [string trimleft [file extension [file rootname $::env(SDC_FILE)]] .]
+# Constraint files are named LEVEL.MODE.sdc, or LEVEL.MODE.REVISION.sdc for a revision.
+set sdc_fields [split [file rootname [file tail $::env(SDC_FILE)]] .]
+set mode [lindex $sdc_fields 1]
+set sdc_revision [lrange $sdc_fields 2 end]
 set corner $::env(TIMING_CORNER)
 file mkdir $::env(REPORTS_DIR)
 set report $::env(REPORTS_DIR)/${mode}_$corner
@@ -126,7 +129,7 @@ set_propagated_clock [all_clocks]
 # The top's constraints know no RAM. The partitions' own derates on their RAM views are read
 # from their constraints of this mode, so that the RAMs keep their wider derate when timed flat.
 foreach level $::env(PARTITIONS) {
-    set sdc [readable [file join [file dirname $::env(SDC_FILE)] $level.$mode.sdc]]
+    set sdc [readable [file join [file dirname $::env(SDC_FILE)] [join [list $level $mode {*}$sdc_revision] .].sdc]]
     set in [open $sdc]
     foreach line [split [read $in] \n] {
         if {[regexp {^set_timing_derate .*get_lib_cells} $line]} {
