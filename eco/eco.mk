@@ -3,6 +3,7 @@
 REVISION = r104
 REVISION_NAME = 1.04 GHz
 REVISION_PERIOD_PS = 961.5
+REVISION_PERIOD_NS = 0.9615
 REVISION_MODES = func shift capture
 revision_sdc = constraints/$(1).$(2).$(REVISION).sdc
 
@@ -23,6 +24,14 @@ revision-constraints: $(REVISION_SDC_FILES)
 
 constraints/%.$(REVISION).sdc: constraints/%.sdc eco/revision_sdc.sh
 	eco/revision_sdc.sh $< $(REVISION_PERIOD_PS) "$(REVISION_NAME)" > $@
+
+# Design files at the revision, for its sign-off configurations: the bench runs at the revision's clock
+REVISION_DESIGNS = $(addprefix $(BUILD_DIR)/eco/designs/,$(addsuffix .json,$(LEVELS)))
+base_design = $(if $(filter hrw_top,$(1)),design.json,designs/$(1).json)
+$(BUILD_DIR)/eco/designs/%.json: eco/revision_design.py design.json $(wildcard designs/*.json)
+	mkdir -p $(@D)
+	$(PYTHON_EXE) eco/revision_design.py $(call base_design,$*) $(REVISION_PERIOD_NS) > $@.new
+	mv $@.new $@
 
 # Margins of the base at the revision's clock
 # The partitions come first, since the top is timed with their views at the revision.
@@ -90,7 +99,7 @@ MARGINS_OUT = $(BUILD_DIR)/signoff/margins_$(LEVEL)
 .PHONY: revision-margins
 revision-margins: $(MARGINS_OUT)/report.json
 
-$(MARGINS_OUT)/report.json: $(ECO_BASE_DIR)/6_final.def $(ECO_BASE_DIR)/6_final.odb $(ECO_CONFIG) $(REVISION_SDC_FILES) \
+$(MARGINS_OUT)/report.json: $(ECO_BASE_DIR)/6_final.def $(ECO_BASE_DIR)/6_final.odb $(ECO_CONFIG) $(REVISION_SDC_FILES) $(REVISION_DESIGNS) \
     $(call revised_views,$(MARGINS_DIR),slow) $(call revised_views,$(MARGINS_DIR),fast)
 	mkdir -p $(MARGINS_LEVEL_DIR)
 	cp $(ECO_BASE_DIR)/6_final.def $(MARGINS_LEVEL_DIR)/6_final.def
@@ -113,7 +122,7 @@ ECO_OUTPUT = $(ECO_LEVEL_DIR)/6_final.odb
 .PHONY: revision-eco
 revision-eco: $(ECO_OUTPUT) $(ECO_LEVEL_DIR)/6_final.gds $(if $(PARTITIONS),,$(ECO_LEVEL_DIR)/$(LEVEL).lef)
 
-$(ECO_OUTPUT): $(ECO_BASE_DIR)/6_final.odb $(MARGINS_OUT)/report.json eco/round.tcl eco/eco.mk $(ECO_SIZING_HOOK) \
+$(ECO_OUTPUT): $(ECO_BASE_DIR)/6_final.odb $(MARGINS_OUT)/report.json eco/round.tcl eco/eco.mk $(ECO_SIZING_HOOK) $(REVISION_DESIGNS) \
     $(REVISION_SDC_FILES) $(call revised_views,$(ECO_DIR),slow) $(call revised_views,$(ECO_DIR),fast)
 	mkdir -p $(ECO_LEVEL_DIR)/logs $(ECO_LEVEL_DIR)/reports
 	cp $(ECO_BASE_DIR)/6_final.def $(ECO_LEVEL_DIR)/base.def

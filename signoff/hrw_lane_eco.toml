@@ -1,6 +1,7 @@
 # 1.04 GHz revision of hrw_lane: a timing-ECO round on the routed base
 include = ["signoff/hrw_lane.limits.toml", "$eco/frozen.toml"]
-design = "designs/hrw_lane.json"
+# The design file at the revision's clock, which make eco-hrw_lane writes
+design = "build/eco/designs/hrw_lane.json"
 
 [vars]
 eco = "build/eco/hrw_lane"

@@ -1,6 +1,7 @@
 # 1.04 GHz revision of hrw_rules: a timing-ECO round on the routed base
 include = ["signoff/hrw_rules.limits.toml", "$eco/frozen.toml"]
-design = "designs/hrw_rules.json"
+# The design file at the revision's clock, which make eco-hrw_rules writes
+design = "build/eco/designs/hrw_rules.json"
 
 [vars]
 eco = "build/eco/hrw_rules"

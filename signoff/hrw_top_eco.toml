@@ -1,6 +1,7 @@
 # 1.04 GHz revision of hrw_top: a timing-ECO round on the routed base, with the partitions' revised views
 include = ["signoff/hrw_top.limits.toml", "$eco/frozen.toml"]
-design = "design.json"
+# The design file at the revision's clock, which make eco-hrw_top writes
+design = "build/eco/designs/hrw_top.json"
 # The top is large: every tool of the run gets three times its usual time.
 patience = 3
 
