@@ -727,6 +727,18 @@ the named commit, with ``ECO_BASE`` set to copies of the base layouts that commi
      - 62,364 (116 swapped)
      - 137,923
      - revision_eco
+   * - eco-3
+     - 3c3926b
+     - all
+     - revision rounds on closure-4 at 961.5 ps, views from the open extractor; revision checks at 0ec17fe
+     - +5.0
+     - 0
+     - +5.5
+     -
+     -
+     - 62,364 (116 swapped)
+     - 137,923
+     - revision_eco
    * - closure-4
      - 4cd1aa8
      - hrw_lane

@@ -236,3 +236,23 @@ revised views, missed by 6.2 ps; the round swapped 116 cells to SLVT and changed
 goals, on the revision's configuration) passed every item: setup +5.0 ps and hold +5.5 ps over every mode and
 corner at 961.5 ps, frozen 7 of 7, goals 4 of 4 with a changed share of 0.186%. No whole sign-off run of the
 revised levels has been made; the unchanged partitions meet the refusal of the frozen check described above.
+
+The partitions' revised views (eco-3)
+=====================================
+
+The revised partitions' Liberty views were written from the SPEF that the round wrote, and the round extracted
+with the layout tool's own extractor, which reads about 9% more wire capacitance than sign-off
+(``runs/extraction.rst``). The lane's views at the revision then differed from its base views in about 100,000
+lines, although its layout was the base's byte for byte. The round now extracts with the open extractor in a
+session of its own, as the base flow does (commit 3c3926b). Run again on the closure-4 layouts at that commit
+(``ECO_DIR`` in a folder of its own, four threads), both partitions' views at the revision equal their base
+views line for line, date aside, as they should, since a timing model does not depend on the period. The top's
+round with those views gave the same figures and the same 116 swaps as eco-top-2 (setup -6.22 to +5.04 ps,
+hold +10.57 / +5.48 / +5.48 ps), so the old views had not changed its result.
+
+On the same revised layouts the project's own checks for the revision (``make revision-flat-timing``,
+``revision-scan-flush-hrw_top`` and ``revision-physical-checks-hrw_top``, commit 0ec17fe) passed: flat timing
+at the revision's constraints in every mode at SS and FF, functional setup +4.7 ps and hold +10.5 ps, shift and capture hold +5.5 ps;
+the top's 23 chains flush through the partitions with its 116 SLVT cells; physical checks 7 passed with an SLVT
+share of 0.19%. ``make eco-count-LEVEL`` gives 116 resized of 62,364 (0.19%) at the top and 0 of 37,031 and of
+17,383 in the partitions, whose DEFs equal the base's.
