@@ -727,6 +727,18 @@ the named commit, with ``ECO_BASE`` set to copies of the base layouts that commi
      - 62,364 (116 swapped)
      - 137,923
      - revision_eco
+   * - hold-trace-1
+     - 71f7d31
+     - hrw_top
+     - hold repairs of closure-4 timed again at FF, stage by stage, hold buffers taken out in memory
+     -
+     -
+     -
+     -
+     -
+     - 24,649 hold buffers
+     -
+     - closure
    * - eco-3
      - 3c3926b
      - all

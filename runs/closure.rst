@@ -112,14 +112,45 @@ register clocked after the mean needs the difference, its hold time and the hold
 now the lane's largest class. The sign-off command holds port registers within 50 ps of the mean, which leaves
 this class as it is; it stays open.
 
-The top. Its classes grew from release-1 to closure-4 in every class but the scan inputs. The global route stage
-inserts 9,500 to 12,300 of them for 1,700 to 2,000 endpoints, and the last repair thousands more for the test modes
-(below). They follow the partitions' timing views: the top held 23,746 with the closure-1 views, 31,896 with those
-of closure-3 and 24,649 with those of closure-4. We have not traced the class to its cause yet; the likely one is the top's tree against
-the clock latencies that the partitions' views give, and the egress registers in the side strips, which are
-clocked about 100 ps before the mean (the top's worst setup path, ``egr3_tready`` into an egress entry, carries
-two hold cells). The top has no utilization target, and its routing stays clean only after a second pass of the
-router (below). It is listed as open.
+The top. Its classes grew from release-1 to closure-4 in every class but the scan inputs. They follow the
+partitions' timing views: the top held 23,746 with the closure-1 views, 31,896 with those of closure-3 and
+24,649 with those of closure-4. We traced them on the closure-4 build (run hold-trace-1) by timing the stage
+databases at the fast corner with the hold buffers taken out in memory, each stage on the parasitics that its
+repair read, and joining each final hold buffer to the first timing in which its endpoint failed. No layout was
+changed. The clock tree stage inserts 8,985, the global route stage 11,899 and the last repair 3,784.
+
+* The top's registers sit 330 to 405 ps down the tree at FF, and the clock derates put about 45 ps between a
+  register's early and late arrival. Reconvergence credit takes that back only on a shared clock path, so it
+  stays on paths from input ports (the budget counts from a reference register), from the partitions (their
+  branch leaves near the root) and between ``core_clk`` and ``hclk`` in the test modes. With the clock derates
+  at 1.0 the tree stage's hold deficit falls from 161.8 to 32.4 ns.
+* Input ports (4,068, and 2,549 more counted behind clock gates): 2,755 of the 3,099 failing endpoints are the
+  ingress skid data registers, with a median slack of -36.8 ps before repair (46 ps of skew, of which about
+  1 ps is the tree's own). Clocking that group 40 to 50 ps early would cut its deficit by 80 to 93%; it has
+  295 ps of setup from the ports and 110 ps out of it.
+* Partition outputs (7,324): the partitions' registers run 13 to 18 ps ahead of the top's at FF with 9 ps of
+  credit (median -2.1 ps, 1,139 endpoints below zero). The views are derated once, as they should be (the
+  lane's own timing with its derates off gives the view's 148.2 and 189.8 ps). A 10 to 20 ps later clock at
+  the partitions' pins (11 ps at ``u_lane2``, whose inputs hold 21.2 ps) would take the class from 1,949 to
+  563 endpoints.
+* The global route stage reads the tree on the router's estimate, on which ``core_clk``'s registers arrive
+  79.2 ps later than on the final extraction with 19.7 ps of spread. On the extraction only 154 of the 4,128
+  of its cells that were measured are still needed, and the endpoints that it repaired end with 31.6 to 57.8 ps
+  of median hold slack against the 10 ps aimed at. Leaving hold to the last repair, which reads the sign-off
+  extraction, or timing the clock nets there on parasitics that agree with it, would save about 11,500.
+* D behind clock gate (6,070) is mostly the classes above passing a logic gate: gated registers are clocked
+  3 to 12 ps before free ones, and only 125 buffers sit on register-to-register paths into them. A skew bound
+  between gated and free branches would save little.
+* The test-mode crossings (1,202) and gated paths into ``u_ahb_regs.read_data`` (1,577) come from two test
+  clocks without a shared path, with ``hclk`` 18.6 ps later on the extraction than the placement estimate that
+  sized its root delay. A shared test clock path would bound their deficit at 3.6 ns instead of 16.3 ns; it is
+  an RTL and test change.
+* The egress registers are not clocked early (559.0 ps against a mean of 557.9 ps at SS); the worst setup path
+  (``egr1_tready`` into an egress entry) has 76 ps of early and late spread and 15 ps of skew.
+
+These reductions are estimated from slack lists, not built and timed; hold at SS and the scan-input class were
+not examined. The fixes change the top's layout, which the release run and the revision take as their base,
+so none is applied yet and the class is listed as open.
 
 Test-mode hold and the extraction
 =================================
