@@ -12,6 +12,19 @@ hrw_lane,setup_slack_ns,0.040637
 hrw_lane,synth_cells,30629
 hrw_lane,timed_endpoints,77472
 hrw_lane,wire_length_um,381194
+hrw_lane_eco,bench_lane_gbps,209.8
+hrw_lane_eco,cell_area_um2,7050.35
+hrw_lane_eco,core_area_um2,21425.6
+hrw_lane_eco,die_area_um2,22710
+hrw_lane_eco,excepted_endpoints,0
+hrw_lane_eco,exceptions,6
+hrw_lane_eco,hold_slack_ns,0.010491
+hrw_lane_eco,period_ns,0.9615
+hrw_lane_eco,power_mw,26.491
+hrw_lane_eco,setup_slack_ns,0.025237
+hrw_lane_eco,synth_cells,30629
+hrw_lane_eco,timed_endpoints,77472
+hrw_lane_eco,wire_length_um,381194
 hrw_rules,bench_lane_gbps,203.5
 hrw_rules,cell_area_um2,2519.47
 hrw_rules,core_area_um2,20928.2
@@ -25,6 +38,19 @@ hrw_rules,setup_slack_ns,0.041876
 hrw_rules,synth_cells,12194
 hrw_rules,timed_endpoints,29025
 hrw_rules,wire_length_um,575406
+hrw_rules_eco,bench_lane_gbps,209.8
+hrw_rules_eco,cell_area_um2,2519.47
+hrw_rules_eco,core_area_um2,20928.2
+hrw_rules_eco,die_area_um2,22509.7
+hrw_rules_eco,excepted_endpoints,0
+hrw_rules_eco,exceptions,6
+hrw_rules_eco,hold_slack_ns,0.011974
+hrw_rules_eco,period_ns,0.9615
+hrw_rules_eco,power_mw,48.9442
+hrw_rules_eco,setup_slack_ns,0.026476
+hrw_rules_eco,synth_cells,12194
+hrw_rules_eco,timed_endpoints,29025
+hrw_rules_eco,wire_length_um,575406
 hrw_top,bench_lane_gbps,203.5
 hrw_top,cell_area_um2,7935.98
 hrw_top,core_area_um2,137923
@@ -39,3 +65,18 @@ hrw_top,setup_slack_ns,0.013035
 hrw_top,synth_cells,29519
 hrw_top,timed_endpoints,73371
 hrw_top,wire_length_um,500529
+hrw_top_eco,bench_lane_gbps,209.8
+hrw_top_eco,cell_area_um2,7935.98
+hrw_top_eco,changed_share,0.00186005
+hrw_top_eco,core_area_um2,137923
+hrw_top_eco,die_area_um2,141205
+hrw_top_eco,excepted_endpoints,1386
+hrw_top_eco,exceptions,10
+hrw_top_eco,hold_slack_ns,0.005535
+hrw_top_eco,max_delays_ns,1
+hrw_top_eco,period_ns,0.9615
+hrw_top_eco,power_mw,166.555
+hrw_top_eco,setup_slack_ns,0.005041
+hrw_top_eco,synth_cells,29519
+hrw_top_eco,timed_endpoints,73371
+hrw_top_eco,wire_length_um,500529
