@@ -727,6 +727,18 @@ the named commit, with ``ECO_BASE`` set to copies of the base layouts that commi
      - 62,364 (116 swapped)
      - 137,923
      - revision_eco
+   * - revision-signoff-1
+     - 6c276ac
+     - all
+     - whole sign-off of the eco-3 layouts at 961.5 ps (top in two parts); lane and rules OPEN on the frozen refusal, top's levels open
+     - +5.0
+     - 0
+     - +5.5
+     -
+     - 0
+     - 62,364 (116 swapped)
+     - 137,923
+     - revision_eco
    * - hold-trace-1
      - 71f7d31
      - hrw_top

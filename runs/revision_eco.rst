@@ -256,3 +256,51 @@ at the revision's constraints in every mode at SS and FF, functional setup +4.7 
 the top's 23 chains flush through the partitions with its 116 SLVT cells; physical checks 7 passed with an SLVT
 share of 0.19%. ``make eco-count-LEVEL`` gives 116 resized of 62,364 (0.19%) at the top and 0 of 37,031 and of
 17,383 in the partitions, whose DEFs equal the base's.
+
+Whole sign-off runs of the revision (revision-signoff-1)
+========================================================
+
+The revised layouts of eco-3 were signed off whole with their own configurations (``signoff/LEVEL_eco.toml``) and
+``--record``, on the working tree of commit 6c276ac. Each configuration now takes a design file at the revision's
+clock (``make eco-LEVEL`` writes it from the base's), so the bench runs ``core_clk`` at 0.9615 ns and the
+throughput and the power workload are the revision's. The partitions ran whole (seven and five jobs). The top
+ran in two parts with eight jobs: 30 checks first (drc took 97 minutes), then levels, power and IR once the
+partitions' runs were in ``build/signoff``, since the top counts each partition with its own run's power.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level at 961.5 ps
+     - Verdict
+     - Setup at SS, hold at FF (ps)
+     - Power (mW)
+     - IR drop
+     - Lane throughput
+   * - ``hrw_lane``
+     - SIGNOFF OPEN: 27 passed, frozen and goals open
+     - +25.2, +10.5
+     - 26.49
+     - 0.50%
+     - 209.8 Gb/s
+   * - ``hrw_rules``
+     - SIGNOFF OPEN: 27 passed, frozen and goals open
+     - +26.5, +12.0
+     - 48.94
+     - 0.50%
+     - 209.8 Gb/s
+   * - ``hrw_top``
+     - 29 passed; levels open
+     - +5.0, +5.5
+     - 166.55 with the partitions' runs
+     - 0.77%
+     - 209.8 Gb/s
+
+The top's first part passed every check that it ran, drc and lvs among them, so the kit's deck has now seen the
+116 SLVT cells and their fill beside the LVT cells. Its frozen check passed 7 of 7 and its goals 4 of 4 (changed
+share 0.186%, period 0.9615 ns). The partitions' runs are open only on the frozen check's refusal to compare a
+layout with itself, and on the changed-share goal that needs the frozen check's counts (``signoff/pending``, rows
+that start with ``tool:``). ``make eco-count-LEVEL`` stands in for both: each partition's revised DEF is the base's
+byte for byte. The top's levels check then reads both partitions' runs as open and leaves the top open too, so
+no level of the revision is signed off. The bench's throughput at 0.9615 ns is 209.8 Gb/s for the least lane,
+against 203.5 Gb/s at 1.0 ns; it is not 1.04 times that figure because ``hclk`` and the bench's own traffic keep
+their timing.
