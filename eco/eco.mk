@@ -28,6 +28,9 @@ constraints/%.$(REVISION).sdc: constraints/%.sdc eco/revision_sdc.sh
 # Design files at the revision, for its sign-off configurations: the bench runs at the revision's clock
 REVISION_DESIGNS = $(addprefix $(BUILD_DIR)/eco/designs/,$(addsuffix .json,$(LEVELS)))
 base_design = $(if $(filter hrw_top,$(1)),design.json,designs/$(1).json)
+.PHONY: revision-designs
+revision-designs: $(REVISION_DESIGNS)
+
 $(BUILD_DIR)/eco/designs/%.json: eco/revision_design.py design.json $(wildcard designs/*.json)
 	mkdir -p $(@D)
 	$(PYTHON_EXE) eco/revision_design.py $(call base_design,$*) $(REVISION_PERIOD_NS) > $@.new

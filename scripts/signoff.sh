@@ -74,6 +74,9 @@ step layout_hrw_lane make abstract-hrw_lane &
 step layout_hrw_rules make abstract-hrw_rules &
 wait
 
+# The revision's constraints and design files, once, before the rounds that read them run side by side
+step revision_inputs make revision-constraints revision-designs
+
 # The top's layout needs only the partitions' views. Beside it: the partitions' sign-off, and their
 # rounds for the revision (each first times its base at the revision's clock).
 step layout_hrw_top make final-hrw_top &
