@@ -355,8 +355,8 @@ The outlines are frozen and the revision keeps them:
      - ``u_rules``
 
 Figures are the sign-off command's unless another check is named, setup at SS and hold at FF. Each names its
-commit and run, which the run list (Runs) describes. The revision's figures are from its margins and its round on the
-closure-4 layouts, and ``make handoff`` runs the rounds again on the base in ``build/pnr``.
+commit and run, which the run list (Runs) describes. The revision's figures are from the whole sign-off runs of its
+rounds on the closure-4 layouts, and ``make handoff`` runs the rounds again on the base in ``build/pnr``.
 
 .. list-table::
    :header-rows: 1
@@ -367,27 +367,32 @@ closure-4 layouts, and ``make handoff`` runs the rounds again on the base in ``b
      - Revision, 1.04 GHz
    * - ``hrw_lane`` setup, hold
      - +40.6 ps, +10.5 ps, SIGNOFF PASS (4cd1aa8, closure-4)
-     - +25.2 ps, +10.5 ps on the closure-4 layout (44259b5, margins-r104), which the round left unchanged
-       (ebd0251, eco-top-2)
+     - +25.2 ps, +10.5 ps on the closure-4 layout, which the round left unchanged; SIGNOFF OPEN, open only on
+       the frozen check's refusal to compare the unchanged layout with itself (6c276ac, revision-signoff-1)
    * - ``hrw_rules`` setup, hold
      - +41.9 ps, +12.0 ps, SIGNOFF PASS (d0fb7de, closure-3, the same layout at 4cd1aa8)
-     - +26.5 ps, +12.0 ps on the closure-4 layout (44259b5, margins-r104), which the round left unchanged
-       (ebd0251, eco-top-2)
+     - +26.5 ps, +12.0 ps on the closure-4 layout, which the round left unchanged; SIGNOFF OPEN as the lane
+       (6c276ac, revision-signoff-1)
    * - ``hrw_top`` setup, hold
      - +13.0 ps, +5.5 ps, SIGNOFF PASS (4cd1aa8, closure-4)
      - -6.2 ps at 22 endpoints on the closure-4 layout (44259b5, margins-r104), and +5.0 ps, +5.5 ps after the
-       round, which swapped 116 cells (0.19%) to SLVT (ebd0251, eco-top-2)
+       round, which swapped 116 cells (0.19%) to SLVT; every check passes but levels, which the partitions' open
+       runs leave open (6c276ac, revision-signoff-1)
    * - Flat timing, every mode
      - func setup +12.7 ps and hold +10.5 ps, shift and capture hold +5.5 ps (4cd1aa8, closure-4,
        ``make flat-timing``)
-     - not run
+     - func setup +4.7 ps and hold +10.5 ps, shift and capture hold +5.5 ps (0ec17fe, eco-3,
+       ``make revision-flat-timing``)
    * - Lane throughput, least of four lanes
      - 203.5 Gb/s against 200 (4cd1aa8, closure-4)
-     - 203.5 Gb/s (ebd0251, eco-top-2), measured by the bench at its own 1.0 ns clock
+     - 209.8 Gb/s, the bench run at 0.9615 ns (6c276ac, revision-signoff-1)
    * - Power
      - lane 25.849 mW (4cd1aa8, closure-4), rule partition 47.892 mW (d0fb7de, closure-3), top with the
        partitions 162.57 mW (4cd1aa8, closure-4)
-     - not measured
+     - lane 26.49 mW, rule partition 48.94 mW, top with the partitions 166.55 mW (6c276ac, revision-signoff-1)
+   * - Static IR drop
+     - lane 0.49%, rule partition 0.48%, top 0.76% (4cd1aa8, closure-4)
+     - lane 0.50%, rule partition 0.50%, top 0.77% at the revision's power (6c276ac, revision-signoff-1)
 
 The power figures are from the sign-off excerpts of those runs. Their activity comes from a run without cell
 delays, so glitch power is left out, and each SRAM counts at its 2.5 mW. The specification's estimate for the
@@ -397,19 +402,16 @@ block is about 140 mW.
 Open items
 ==========
 
-* The design is not signed off. ``signoff/pending`` holds the lane's utilization after routing, 49.41% in
-  closure-4 against 48% within one point, which three attempts missed (run record "Closure at 1.0 GHz: hold and
-  utilization", section "Lane utilization, three attempts"). ``make signoff`` has not been run from a clean
-  checkout since release-1 (c80357b).
-* Two classes of hold buffers stay open (run record "Closure at 1.0 GHz: hold and utilization", section "Hold
-  buffers by class"). The buffers on input port paths, which the 0 ps minimum input delay of the port budgets
-  calls for, are now the lane's largest class, and the top's hold buffers grow with the partitions' views for a
-  cause that has not been traced.
-* No whole sign-off run of any revised level has been made, so its drc, lvs, antenna, electrical, clocks, sdc,
-  power, ir and record checks are unjudged, and no DRC deck has seen SLVT cells beside the LVT cells and fill. A
-  whole run of a level whose round changed nothing meets the frozen check's refusal to compare a layout with itself
-  (run record "First ECO rounds of the 1.04 GHz revision", section "Lane (eco-lane-1)"). The revision is not
-  signed off.
-* Flat timing of the revised levels together has not been run.
-* ``make handoff`` has not been run whole. Its copy was tried on copies of one routed build of every level, with
-  the base layouts standing in for the revision's rounds.
+* The design is not signed off. The release run (3700663, release-3) passes the sign-off command at every level
+  of the base, but ``signoff/pending`` holds the lane's utilization after routing, 49.41% against 48% within one
+  point, which three attempts missed (run record "Closure at 1.0 GHz: hold and utilization", section "Lane
+  utilization, three attempts").
+* The revision is not signed off. Its partitions need no change, so their revised layouts are the base's byte for
+  byte, and the sign-off command's frozen check refuses to compare a layout with itself. Their runs are open on that
+  check and on the change-share goal that needs its counts (``tool:`` rows in ``signoff/pending``), and the top's
+  levels check reads them as open. ``make eco-count-LEVEL`` stands in for the frozen check on those layouts.
+* The top carries about 24,600 hold buffers. Their causes are traced (run record "Closure at 1.0 GHz: hold and
+  utilization", section "Hold buffers by class"): the clock derates' early and late spread on paths that share no
+  clock path (input ports, partition outputs, the test-mode crossings), and the global route stage's clock
+  estimate, 79 ps later than the extraction. The fixes change the top's layout and are not applied. The lane's
+  largest class is the input port paths, which the 0 ps minimum input delay of the port budgets calls for.

@@ -739,6 +739,18 @@ the named commit, with ``ECO_BASE`` set to copies of the base layouts that commi
      - 62,364 (116 swapped)
      - 137,923
      - revision_eco
+   * - release-3
+     - 3700663
+     - all
+     - make signoff on a clean checkout: both revisions to GDS, six sign-off runs, own checks, hand-off; 33 passed, 3 open, 2 failed
+     - +13.0
+     - 0
+     - +5.5
+     -
+     - 0
+     - 182,578 placed
+     - 137,923
+     - release
    * - hold-trace-1
      - 71f7d31
      - hrw_top

@@ -60,3 +60,87 @@ The two utilization misses stand in ``signoff/pending``; their cause and a trial
 scan order record. The flat timing figures come from the flow's own extraction, which differs from sign-off's
 by up to about 17 ps of hold on paths between ``hclk`` and ``core_clk`` whose trees share no buffer (seen on the
 trial's top, same record).
+
+Release run of both revisions (release-3)
+=========================================
+
+``make signoff`` was run on a clean clone of commit 3700663 (run release-3), with an empty ``build/`` and the
+default jobs (three for a partition's sign-off run, six for a top's). It built both revisions of every level to
+GDS, ran the sign-off command whole on the six configurations and the project's own checks on both revisions, and
+collected the hand-off views. It took 3 hours 24 minutes: 7 and 8 minutes for the partitions' layouts, 36 for the top's,
+8 and 16 for the partitions' rounds (each with its margins run), 9 for the top's round, 29 and 74 minutes for the
+partitions' base sign-off runs, 44 and 72 for their revision runs, and 104 and 106 minutes for the two tops'
+runs, side by side. Every layout came out byte for byte that of closure-4 (the same DEF digests), and the revised
+layouts those of eco-3, so the flow and the rounds repeat exactly from committed files.
+
+Its last line was ``signoff: 33 passed, 3 open, 2 failed``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 18 52
+
+   * - Step
+     - Result
+     - Figures
+   * - Sign-off, hrw_lane
+     - SIGNOFF PASS
+     - 29 checks, record among them; setup +40.6 ps, hold +10.5 ps, 25.85 mW, 203.5 Gb/s
+   * - Sign-off, hrw_rules
+     - SIGNOFF PASS
+     - 29 checks; setup +41.9 ps, hold +12.0 ps, 47.89 mW
+   * - Sign-off, hrw_top
+     - SIGNOFF PASS
+     - 30 checks, drc, levels and record among them; setup +13.0 ps, hold +5.5 ps, 162.57 mW with the partitions'
+       runs, IR 0.76%, 203.5 Gb/s
+   * - Sign-off, hrw_lane_eco
+     - SIGNOFF OPEN
+     - 28 checks pass; frozen and the changed-share goal open (``tool:`` rows); setup +25.2 ps, hold +10.5 ps at
+       961.5 ps, 26.49 mW, 209.8 Gb/s
+   * - Sign-off, hrw_rules_eco
+     - SIGNOFF OPEN
+     - 28 checks pass; frozen and the changed-share goal open (``tool:`` rows); setup +26.5 ps, hold +12.0 ps,
+       48.94 mW
+   * - Sign-off, hrw_top_eco
+     - SIGNOFF OPEN
+     - 30 checks pass, drc, lvs, frozen and record among them; levels open on the partitions' open runs; setup
+       +5.0 ps, hold +5.5 ps at 961.5 ps, 166.55 mW, IR 0.77%, 209.8 Gb/s, changed share 0.186%
+   * - Equivalence of the final netlists, base
+     - passed
+     - EQUIVALENT at every level
+   * - Equivalence of the revised netlists with the base's
+     - passed
+     - EQUIVALENT at every level
+   * - Change count of the rounds
+     - passed
+     - top 116 of 62,364 resized (0.19%), SLVT 0.19%; partitions 0, their DEFs the base's byte for byte
+   * - Scan flush, both revisions
+     - passed
+     - lane 4 of 4 chains, rule partition 4 of 4, top 23 of 23 through the partitions, in each revision
+   * - Physical checks, hrw_lane, both revisions
+     - failed
+     - utilization 49.41% against 48% within one point (``signoff/pending``); SLVT 0%
+   * - Physical checks, hrw_rules and hrw_top, both revisions
+     - passed
+     - rule partition 55.65%; channels 4.30 to 6.02 um; SLVT 0% in the base, 0.19% at the revised top
+   * - Reset check, four-state
+     - passed
+     - 4 of 4 runs, on the RTL that both revisions share
+   * - Flat timing, base
+     - passed
+     - func setup +12.7 ps at SS, hold +10.5 ps at FF; shift and capture hold +5.5 ps at FF
+   * - Flat timing, revision
+     - passed
+     - func setup +4.7 ps at SS, hold +10.5 ps at FF; shift and capture hold +5.5 ps at FF
+   * - Hand-off views
+     - passed
+     - both revisions, every level: GDS, LEF, Liberty at SS, FF and TT, netlist, SPEF and the three modes' SDC,
+       each folder with its manifest
+
+The base passes the sign-off command at every level in one run, record included, but the project's utilization
+check still fails on the lane, so the base is not signed off as a whole. The revision's partitions are open only on
+the sign-off command's refusal to compare a layout with itself, and the top's levels check reads their open runs
+as open. Release 1.0 is not declared.
+
+The first attempt of this run, on commit fefda39, was stopped after 11 minutes: the two partitions' rounds, run
+side by side, wrote the same design file of the revision at once, and the lane's round failed. The run now writes
+the revision's constraints and design files once before the rounds.

@@ -95,8 +95,8 @@ SS and hold at FF, each over every endpoint of the mode, and a failing endpoint 
      - 0.0
      - 0
 
-The run was made at commit 44259b5 of the constraints and configurations, on layouts that the
-base flow built at commit 44259b5:
+The run was made at commit 3700663 of the constraints and configurations, on layouts that the
+base flow built at commit 3700663:
 
 .. list-table::
    :header-rows: 1
@@ -110,16 +110,16 @@ base flow built at commit 44259b5:
    * - hrw_lane
      - ``build/pnr/hrw_lane/6_final.def``
      - 54328b6541666b92
-     - 2026-12-26 01:37
+     - 2026-12-26 07:37
      - pass
    * - hrw_rules
      - ``build/pnr/hrw_rules/6_final.def``
      - 991add1363f41f17
-     - 2026-12-26 00:46
+     - 2026-12-26 07:35
      - pass
    * - hrw_top
      - ``build/pnr/hrw_top/6_final.def``
      - 32ad2962b7ed61c3
-     - 2026-12-26 02:10
+     - 2026-12-26 08:13
      - fail
 
