@@ -375,7 +375,7 @@ rounds on the closure-4 layouts, and ``make handoff`` runs the rounds again on t
        (6c276ac, revision-signoff-1)
    * - ``hrw_top`` setup, hold
      - +13.0 ps, +5.5 ps, SIGNOFF PASS (4cd1aa8, closure-4)
-     - -6.2 ps at 22 endpoints on the closure-4 layout (44259b5, margins-r104), and +5.0 ps, +5.5 ps after the
+     - -6.2 ps at 22 endpoints on the closure-4 layout (3700663, release-3, ``runs/revision_margins.rst``), and +5.0 ps, +5.5 ps after the
        round, which swapped 116 cells (0.19%) to SLVT; every check passes but levels, which the partitions' open
        runs leave open (6c276ac, revision-signoff-1)
    * - Flat timing, every mode

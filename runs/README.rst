@@ -6,8 +6,8 @@ One row for each run that decided something. Timing is at the slow corner with t
 stage named; hold, overflow and DRC are blank until a stage measures them. Area is the core area. The runs of the
 first full pass (first_pass) were made with ``make final-LEVEL`` in ``build/`` on the working tree of the named
 commit, or of the time before it. Runs on a commit were made with ``make BUILD_DIR=build/rec ...`` from that
-commit; the others ran on the working tree of the time, before the named commit. The release run (release-1) is
-``make signoff`` on a clean checkout of its commit, and release-2 a whole sign-off run of the top on its build; the
+commit; the others ran on the working tree of the time, before the named commit. The release runs (release-1 and release-3) are
+``make signoff`` on a clean checkout of their commits, and release-2 a whole sign-off run of the top on its build; the
 scan order trial (scan-order-1) ran on a copy of its commit with the trial's changes, which are not in the flow.
 The closure runs (closure-N) are ``make final-LEVEL`` on the named commit in a build folder of their own, and the
 lane-util runs the same on a copy of commit af95a8a with the changes named; from closure-1 on, the timing figures
