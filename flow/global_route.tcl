@@ -20,11 +20,16 @@ report_worst_slack -min -digits 1
 global_route -start_incremental
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
-unset_case_analysis [get_ports scan_en]
-unset_dont_use $::env(HOLD_BUFFERS)
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
-set_dont_use $::env(HOLD_BUFFERS)
-set_case_analysis 0 [get_ports scan_en]
+# Hold is read here on the router's estimate of the clock nets. A level that sets
+# GRT_REPAIR_HOLD to 0 leaves hold to the repairs on extracted wires, where that estimate
+# was seen to put its registers' clocks far from the extraction's.
+if {![info exists ::env(GRT_REPAIR_HOLD)] || $::env(GRT_REPAIR_HOLD)} {
+    unset_case_analysis [get_ports scan_en]
+    unset_dont_use $::env(HOLD_BUFFERS)
+    repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
+    set_dont_use $::env(HOLD_BUFFERS)
+    set_case_analysis 0 [get_ports scan_en]
+}
 
 # Hold repair can also size an existing buffer down to a delay cell, which then may not
 # drive its load within the slew limit, so the limits are repaired once more.

@@ -82,6 +82,11 @@ export HOLD_BUFFER_PERCENT = 50
 
 # Routing
 export ROUTING_LAYER_ADJUSTMENT = 0.25
+# Hold is left to the repairs on extracted wires: on the router's estimate the top's registers
+# were clocked 79 ps later than on the extraction, against partition clock pins near the root, and
+# of the 11,899 hold cells that the global route stage added, about 154 in every 4,128 were still
+# needed on the extraction (runs/closure.rst, hold-trace-1).
+export GRT_REPAIR_HOLD = 0
 
 # Stream
 # The partitions' own layouts are merged into the top's GDS.
