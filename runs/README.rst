@@ -811,3 +811,39 @@ the named commit, with ``ECO_BASE`` set to copies of the base layouts that commi
      - 62,364
      - 137,923
      - closure
+   * - closure-5
+     - 64b7e72
+     - hrw_top
+     - from global route, with no hold repair at that stage, on the closure-4 partitions (copy of 9178d01 with the change); sign-off ``--only placement,routing,power,parasitics,slack,clocks,electrical`` passes, 13,766 hold buffers
+     - +57.6
+     - 0
+     - +9.1
+     -
+     - 0
+     - 51,477
+     - 137,923
+     - closure
+   * - lane-util-4
+     - before 64b7e72
+     - hrw_lane
+     - GDS with hold left from the tree on to the repairs on extracted wires (copy of 9178d01 with the change, not kept): 49.52%, 3,347 hold buffers
+     - +50.9
+     - 0
+     - +4.5
+     -
+     - 0
+     - 37,382
+     - 21,426
+     - closure
+   * - eco-4
+     - 64b7e72
+     - all
+     - revision rounds on closure-5 at 961.5 ps: no end below the 5 ps target at any level, every layout written back unchanged
+     - +38.3
+     - 0
+     - +9.1
+     -
+     -
+     - 51,477 (none changed)
+     - 137,923
+     - revision_eco

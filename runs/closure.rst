@@ -152,6 +152,86 @@ These reductions are estimated from slack lists, not built and timed; hold at SS
 not examined. The fixes change the top's layout, which the release run and the revision take as their base,
 so none is applied yet and the class is listed as open.
 
+The top without hold repair at global route (closure-5)
+======================================================
+
+Of the fixes estimated above, the one that changes no constraint, clock or RTL was made first: the top's global
+route stage no longer repairs hold (``GRT_REPAIR_HOLD = 0`` in the top's settings; ``flow/global_route.tcl``
+still repairs setup and limits there), so hold after the tree is left to the routed repair and to the last repair,
+which reads the sign-off extraction. The run (closure-5) rebuilt the top from its global route stage on a copy of
+commit 9178d01 with that change, which commit 64b7e72 makes, against the closure-4 partitions, whose layouts the
+changed stage script rebuilt byte for byte. The top then took 13 minutes from global route to its final stage.
+
+.. code-block:: text
+
+   stage                         closure-4                       closure-5
+   5_1 global route, hold cells  11,705 (+194 inside setup)      0 (+194 inside setup)
+   5_4 routed repair             1 hold cell                     44 hold cells
+   5_5 last repair               3,783 hold cells                4,562 hold cells
+   after 5_5 (the last repair's report, on the sign-off extraction)
+     func SS setup / FF hold     +13.2 / +10.6 ps                +59.0 / +10.2 ps
+     shift, capture FF hold      +5.5 ps                         +9.6 ps
+
+Hold buffers by class at the top (``scripts/hold_buffers.tcl`` on each final layout):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Top, closure-4
+     - Top, closure-5
+   * - scan input
+     - 336
+     - 263
+   * - input port
+     - 4,068
+     - 3,462
+   * - D behind clock gate
+     - 6,070
+     - 4,879
+   * - D, free clock
+     - 332
+     - 148
+   * - crossing
+     - 1,202
+     - 1,199
+   * - partition pins and output ports
+     - 9,569
+     - 3,299
+   * - logic gate (other) and mixed
+     - 3,072
+     - 516
+   * - total
+     - 24,649
+     - 13,766
+
+The partition-pin class fell to a third and the logic-gate class to a sixth, as the trace had put them on the
+global route stage's clock estimate. The input-port, clock-gate and crossing classes, which the trace put on the
+clock derates' early and late spread where launch and capture share no clock path, are as they were; they stay
+open. The sign-off command on the closure-5 top (``--only placement,routing,power,parasitics,slack --record``):
+
+.. code-block:: text
+
+   PASS  slack        72 of 72 items passed
+   figures: cell_area_um2=7109.8 wire_length_um=4.8125e+05 power_mw=162.16 period_ns=1
+            setup_slack_ns=0.057588 hold_slack_ns=0.009115
+
+Against closure-4: setup +13.0 to +57.6 ps, hold +5.5 to +9.1 ps, cell area 7,936 to 7,110 um2 (-10.4%), wire
+length 500,529 to 481,252 um, power 162.57 to 162.16 mW. Timed at the revision's 961.5 ps the top now has
++38.3 ps of setup at SS (sign-off's parasitics, ``make eco-hrw_top``'s margins run), so its ECO round finds no
+end to work on and writes the base layout back, as the partitions' rounds do (``runs/revision_eco.rst``).
+
+Lane: hold left to the repairs on extracted wires (lane-util-4)
+===============================================================
+
+The same idea was tried on the lane, with the clock tree stage's hold repair left out as well, since the lane's
+global route stage had added only 287 hold cells: hold then fell to the routed repair (1,682 cells) and the last
+repair (1,178 cells and about 1,100 resized). It ran on a copy of 9178d01 with the change, in a build folder of
+its own. The result was worse on every count: 3,347 hold buffers (closure-4: 2,973), utilization 49.52% (49.41%),
+and hold at FF +4.5 ps in the flow's own report of the last repair, so the lane's placement-time estimate was not
+pessimistic the way the top's global route estimate was. The change was not kept. This is the fourth attempt on
+the lane's band; it stays in ``signoff/pending``.
+
 Test-mode hold and the extraction
 =================================
 
@@ -188,8 +268,8 @@ won back (55.65%).
 In closure-3 the top's last repair added 7,400 hold buffers, and its detailed route left 13 markers after 64
 iterations. The router now goes on from its standing wires while markers remain, twice at most.
 
-Lane utilization, three attempts
-================================
+Lane utilization, attempts
+==========================
 
 .. list-table::
    :header-rows: 1

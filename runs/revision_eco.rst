@@ -304,3 +304,26 @@ byte for byte. The top's levels check then reads both partitions' runs as open a
 no level of the revision is signed off. The bench's throughput at 0.9615 ns is 209.8 Gb/s for the least lane,
 against 203.5 Gb/s at 1.0 ns; it is not 1.04 times that figure because ``hclk`` and the bench's own traffic keep
 their timing.
+
+Rounds on the closure-5 base (eco-4)
+====================================
+
+The closure-5 top leaves hold to the repairs on extracted wires (``runs/closure.rst``), and its setup at 1.0 GHz
+rose from +13.0 to +57.6 ps. ``make eco-hrw_top`` (which makes the partitions' rounds first) ran on it in the
+build folder of closure-5, four threads, on the working tree of commit 64b7e72. The partitions' rounds and views
+are as in eco-3. The top's margins run (the sign-off command's parasitics and slack at the revision's
+constraints) read +38.3 ps of setup at SS and +9.1 ps of hold, and the round's own timing:
+
+.. code-block:: text
+
+   before_setup_wns_ps 38.85      before_hold_wns_ps_func 10.15   shift 9.63   capture 9.63
+   failing_ends_at_target 0       swaps 0
+
+So no level needs a change at 961.5 ps: every round wrote its base layout back, and the revision's layouts are the
+base layouts byte for byte at all three levels. The 116 SLVT swaps of eco-3 are gone with the hold cells that had
+slowed the ``egr*_tready`` paths. The sign-off command's frozen check refuses to compare a layout with itself at
+the top too (``frozen.start is the final layout itself``), so ``hrw_top_eco`` has the same two ``tool:`` rows in
+``signoff/pending`` as the partitions, and ``make eco-count-hrw_top`` stands in (0 cells changed, DEF identical).
+The top's revision figures recorded for the sign-off command's record check (``--only
+placement,routing,power,parasitics,slack --record``, then ``--only power --record`` with the partitions'
+revision runs in place): setup +38.3 ps, hold +9.1 ps, cell area 7,109.8 um2.
