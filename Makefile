@@ -64,15 +64,16 @@ model-check:
 	$(MODEL_CHECK_DIR)/obj/Vhrw_model_check | tee $(MODEL_CHECK_DIR)/run.log
 	grep -Eq "^[0-9]+ passed, 0 failed" $(MODEL_CHECK_DIR)/run.log
 
-# Bench runs beyond the twelve that the sign-off command takes, each named in the design review entry that
-# it belongs to. The target passes only when every one of them passes.
+# Bench runs beyond the twelve that the sign-off command takes: the event 0 run of design review DR-21, and
+# counter_wrap, which starts the event counters near the carry into bit 20 by writing the RTL's own registers
+# (HRW_COUNTER_PRELOAD), so it runs on the RTL only. The target passes only when every run passes.
 BENCH_EXTRA_DIR = $(BUILD_DIR)/bench_extra
-BENCH_EXTRA_RUNS = egress_events
+BENCH_EXTRA_RUNS = egress_events counter_wrap
 .PHONY: bench-extra
 bench-extra:
 	@mkdir -p $(BENCH_EXTRA_DIR)
 	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -j $(THREADS) --Mdir $(BENCH_EXTRA_DIR)/obj \
-	    --top-module hrw_tb -o bench -Itb $(RTL_FILES) $(MODEL_FILES) model/hrw_model_pkg.sv tb/hrw_axis_check.sv \
+	    -DHRW_COUNTER_PRELOAD --top-module hrw_tb -o bench -Itb $(RTL_FILES) $(MODEL_FILES) model/hrw_model_pkg.sv tb/hrw_axis_check.sv \
 	    tb/hrw_ahb_check.sv tb/hrw_tb.sv > $(BENCH_EXTRA_DIR)/build.log 2>&1
 	@failed=0; for run in $(BENCH_EXTRA_RUNS); do \
 	  $(BENCH_EXTRA_DIR)/obj/bench +test=$$run +period_ns=1.0 +verilator+error+limit+100 > $(BENCH_EXTRA_DIR)/$$run.log 2>&1; \

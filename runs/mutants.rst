@@ -86,11 +86,34 @@ None of these is proved by the sign-off's own prover, which gives up after about
   every word showed some output words leaving one cycle earlier and others one cycle later, with egress ready in
   every cycle. The bench has no cycle-exact reference for egress timing, and no rule of the specification fixes it,
   so no check of ours can tell the two apart.
-* Top 24 is left open. It holds bit 20 of lane 3's event 7 counter at 0, which shows only after 1,048,576 events.
-  An event counts at most once per cycle, and the bench runs the top at about 16,000 core cycles per second in
-  Verilator (the actions run takes 5,000 cycles in 0.32 s), so one such run takes over a minute against 40 s for all
-  twelve runs, each repeated for every mutant. The counters are part of the top's own logic, which has no bench of
-  its own.
+* Top 24 holds bit 20 of lane 3's event 7 counter at 0, which shows only after 1,048,576 events. It still survives
+  the sign-off command's draw. An event counts at most once per cycle, and the bench runs the top at about 16,000
+  core cycles per second in Verilator (the actions run takes 5,000 cycles in 0.32 s), so counting that far through
+  the ports takes over a minute, against 40 s for all twelve runs, each repeated for every mutant. We added a run
+  that starts there instead. The counter_wrap test (``make bench-extra``, built with ``HRW_COUNTER_PRELOAD``) writes
+  32'h000F_FFF0 into both halves of all 32 counters after reset, reads them back through AHB, and then sends 16
+  rounds of three messages on every port (every ruled field of the port's class with two unruled ones, a 70-word
+  message, and one whose last descriptor ends a byte past the message). Every counter must count at least 16
+  events, and lane 3 event 7 counts exactly 16, so it reads 32'h0010_0000 at the end. Without the define the test
+  fails at once, because only the RTL has the counter halves. On the tree of this change it passed in 0.8 s (6,487
+  core cycles)::
+
+     counter_wrap: lane 3 expects 16 events or more on every counter, event 7 at 00100000
+     BENCH PASS
+
+  A scratch copy with bit 4 of the high half of counter 31 masked on every write failed, while the twelve runs of
+  the sign-off list passed on it (``make bench-extra`` on that copy fails the same way), and a second copy with the
+  same bit of counter 0 failed as well::
+
+     BENCH FAIL counter lane 3 event 7 is 0, expected 1048576 (core cycle 6487, 6487500)
+     BENCH FAIL counter lane 0 event 0 is 32, expected 1048608 (core cycle 5867, 5867500)
+
+  The run cannot count in the sign-off command's own draw. As an extra bench of the top's configuration it made the
+  mutants check fail to build (``--only coverage,mutants`` on the working tree of this change: coverage passed,
+  mutants failed with ``Can't find definition of 'u_counters' in dotted scope/variable: 'dut.u_counters'``),
+  because that check simulates the mutated RTL flattened into one module, where the counter halves have no
+  hierarchical name. So the run stays in ``make bench-extra``, which CI runs, and top 24 stays a survivor in the
+  sign-off's count (27 of 30 at the top, against a bar of 26).
 
 What went wrong on the way: the first top run on 4a4fd9f built the bench after the new tests had been started in the
 working tree, so it was made again from a clean export. The first runs of the new bench failed to build in the
