@@ -13,9 +13,10 @@ specification.
 The block comes in two revisions with the same logic, outline, pins and power grid. The base runs ``core_clk`` at
 1.0 GHz. The 1.04 GHz revision (``r104``) is made from the routed base by timing-ECO rounds, which swap cells to
 their SLVT twins and may size cells, but leave the ports, the pins, the clock tree and the placement of every other
-cell as they were. ``make eco-equivalence-LEVEL`` proves a revised netlist equal to the base's, register by
-register. The chip sees the same block in both, except for the ``core_clk`` period and the port budgets that follow
-it.
+cell as they were. Since closure-5 every level meets the revision as built, so the rounds change nothing and the
+revision's layouts and netlists are the base's. ``make eco-equivalence-LEVEL`` proves a revised netlist equal to
+the base's, register by register. The chip sees the same block in both, except for the ``core_clk`` period and the
+port budgets that follow it.
 
 
 Clocks
@@ -183,15 +184,15 @@ out because the drops of the levels add:
    * - ``hrw_top``
      - M7
      - 1.5%
-     - 0.76% (4cd1aa8, closure-4)
+     - 0.76% (7ef02df, release-4)
    * - ``hrw_lane``
      - M6
      - 1.0%
-     - 0.49% (4cd1aa8, closure-4)
+     - 0.49% (7ef02df, release-4, the closure-4 layout)
    * - ``hrw_rules``
      - M6
      - 1.0%
-     - 0.48% (4cd1aa8, closure-4)
+     - 0.48% (7ef02df, release-4, the closure-4 layout)
 
 The chip grid must feed every M7 strap along its length. The specification (section Power grid) sizes the straps
 for feed points every 43.2 um along each strap, and the sign-off command's IR check feeds each rail at all of its
@@ -254,7 +255,8 @@ the block has no lock-up latches. There are 23 chains on ``scan_in[22:0]`` and `
 Each partition's flops are split evenly over its four chains, 12,439 in a lane and 3,366 in the rule partition (the
 specification, section Size). Chains 20 to 22 hold the top's 10,076 flops less the four asynchronous stages, 10,072
 in all. Their split between the clocks is not in our records. ``make scan-flush-LEVEL`` lists every chain with its
-length and whether it inverts, and in run closure-4 (4cd1aa8) every chain flushed at every level.
+length and whether it inverts, and in the release run release-4 (7ef02df) every chain flushed at every level, in
+both revisions.
 
 
 Views
@@ -355,8 +357,9 @@ The outlines are frozen and the revision keeps them:
      - ``u_rules``
 
 Figures are the sign-off command's unless another check is named, setup at SS and hold at FF. Each names its
-commit and run, which the run list (Runs) describes. The revision's figures are from the whole sign-off runs of its
-rounds on the closure-4 layouts, and ``make handoff`` runs the rounds again on the base in ``build/pnr``.
+commit and run, which the run list (Runs) describes. Both revisions' figures are from the whole sign-off runs of
+the release run release-4 (commit 7ef02df, the closure-5 layouts), and ``make handoff`` runs the rounds again on
+the base in ``build/pnr``.
 
 .. list-table::
    :header-rows: 1
@@ -366,33 +369,27 @@ rounds on the closure-4 layouts, and ``make handoff`` runs the rounds again on t
      - Base, 1.0 GHz
      - Revision, 1.04 GHz
    * - ``hrw_lane`` setup, hold
-     - +40.6 ps, +10.5 ps, SIGNOFF PASS (4cd1aa8, closure-4)
-     - +25.2 ps, +10.5 ps on the closure-4 layout, which the round left unchanged; SIGNOFF OPEN, open only on
-       the frozen check's refusal to compare the unchanged layout with itself (6c276ac, revision-signoff-1)
+     - +40.6 ps, +10.5 ps, SIGNOFF PASS (7ef02df, release-4)
+     - +25.2 ps, +10.5 ps on the base layout, which the round left unchanged; SIGNOFF OPEN, open only on the frozen check's refusal to compare the unchanged layout with itself and the change-share goal (7ef02df, release-4)
    * - ``hrw_rules`` setup, hold
-     - +41.9 ps, +12.0 ps, SIGNOFF PASS (d0fb7de, closure-3, the same layout at 4cd1aa8)
-     - +26.5 ps, +12.0 ps on the closure-4 layout, which the round left unchanged; SIGNOFF OPEN as the lane
-       (6c276ac, revision-signoff-1)
+     - +41.9 ps, +12.0 ps, SIGNOFF PASS (7ef02df, release-4)
+     - +26.5 ps, +12.0 ps on the base layout, unchanged; SIGNOFF OPEN as the lane (7ef02df, release-4)
    * - ``hrw_top`` setup, hold
-     - +13.0 ps, +5.5 ps, SIGNOFF PASS (4cd1aa8, closure-4)
-     - -6.2 ps at 22 endpoints on the closure-4 layout (3700663, release-3, ``runs/revision_margins.rst``), and +5.0 ps, +5.5 ps after the
-       round, which swapped 116 cells (0.19%) to SLVT; every check passes but levels, which the partitions' open
-       runs leave open (6c276ac, revision-signoff-1)
+     - +57.6 ps, +9.1 ps, SIGNOFF PASS (7ef02df, release-4)
+     - +38.3 ps, +9.1 ps on the base layout, unchanged; SIGNOFF OPEN as the lane, and levels open on the partitions' open runs (7ef02df, release-4)
    * - Flat timing, every mode
-     - func setup +12.7 ps and hold +10.5 ps, shift and capture hold +5.5 ps (4cd1aa8, closure-4,
+     - func setup +57.7 ps and hold +10.2 ps, shift and capture hold +9.6 ps (7ef02df, release-4,
        ``make flat-timing``)
-     - func setup +4.7 ps and hold +10.5 ps, shift and capture hold +5.5 ps (0ec17fe, eco-3,
-       ``make revision-flat-timing``)
+     - func setup +38.4 ps, hold +10.2 ps; shift and capture hold +9.6 ps (7ef02df, release-4, ``make revision-flat-timing``)
    * - Lane throughput, least of four lanes
-     - 203.5 Gb/s against 200 (4cd1aa8, closure-4)
-     - 209.8 Gb/s, the bench run at 0.9615 ns (6c276ac, revision-signoff-1)
+     - 203.5 Gb/s against 200 (7ef02df, release-4)
+     - 209.8 Gb/s, the bench run at 0.9615 ns (7ef02df, release-4)
    * - Power
-     - lane 25.849 mW (4cd1aa8, closure-4), rule partition 47.892 mW (d0fb7de, closure-3), top with the
-       partitions 162.57 mW (4cd1aa8, closure-4)
-     - lane 26.49 mW, rule partition 48.94 mW, top with the partitions 166.55 mW (6c276ac, revision-signoff-1)
+     - lane 25.85 mW, rule partition 47.89 mW, top with the partitions 162.16 mW (7ef02df, release-4)
+     - lane 26.49 mW, rule partition 48.94 mW, top with the partitions 166.13 mW (7ef02df, release-4)
    * - Static IR drop
-     - lane 0.49%, rule partition 0.48%, top 0.76% (4cd1aa8, closure-4)
-     - lane 0.50%, rule partition 0.50%, top 0.77% at the revision's power (6c276ac, revision-signoff-1)
+     - lane 0.49%, rule partition 0.48%, top 0.76% (7ef02df, release-4)
+     - lane 0.50%, rule partition 0.50%, top 0.77% at the revision's power (7ef02df, release-4)
 
 The power figures are from the sign-off excerpts of those runs. Their activity comes from a run without cell
 delays, so glitch power is left out, and each SRAM counts at its 2.5 mW. The specification's estimate for the
@@ -402,16 +399,18 @@ block is about 140 mW.
 Open items
 ==========
 
-* The design is not signed off. The release run (3700663, release-3) passes the sign-off command at every level
-  of the base, but ``signoff/pending`` holds the lane's utilization after routing, 49.41% against 48% within one
-  point, which three attempts missed (run record "Closure at 1.0 GHz: hold and utilization", section "Lane
-  utilization, three attempts").
-* The revision is not signed off. Its partitions need no change, so their revised layouts are the base's byte for
-  byte, and the sign-off command's frozen check refuses to compare a layout with itself. Their runs are open on that
-  check and on the change-share goal that needs its counts (``tool:`` rows in ``signoff/pending``), and the top's
-  levels check reads them as open. ``make eco-count-LEVEL`` stands in for the frozen check on those layouts.
-* The top carries about 24,600 hold buffers. Their causes are traced (run record "Closure at 1.0 GHz: hold and
-  utilization", section "Hold buffers by class"): the clock derates' early and late spread on paths that share no
-  clock path (input ports, partition outputs, the test-mode crossings), and the global route stage's clock
-  estimate, 79 ps later than the extraction. The fixes change the top's layout and are not applied. The lane's
-  largest class is the input port paths, which the 0 ps minimum input delay of the port budgets calls for.
+* The design is not signed off. The release run (7ef02df, release-4) passes the sign-off command at every level of the base, but ``signoff/pending`` holds
+  the lane's utilization after routing, 49.41% against 48% within one point, which four attempts missed (run
+  record "Closure at 1.0 GHz: hold and utilization", section "Lane utilization, attempts").
+* The revision is not signed off. No level needs a change at 961.5 ps, so every revised layout is the base's byte
+  for byte, and the sign-off command's frozen check refuses to compare a layout with itself. The three revision
+  runs are open on that check and on the change-share goal that needs its counts (``tool:`` rows in
+  ``signoff/pending``), and the top's levels check reads the partitions' runs as open. ``make eco-count-LEVEL``
+  stands in for the frozen check on those layouts.
+* The top carries 13,766 hold buffers (24,649 before closure-5 left hold to the repairs on extracted wires). The
+  rest are traced (run record "Closure at 1.0 GHz: hold and utilization") to the clock derates' early and late
+  spread on paths that share no clock path: input ports (3,462), D pins behind clock gates (4,879), the
+  partitions' pins and output ports (3,299) and the test-mode crossings (1,199). Their fixes (the ingress
+  registers on an earlier tree of their own, a later clock at the partitions' pins, a shared test clock path) are
+  estimated, not applied. The lane's largest class is the input port paths, which the 0 ps minimum input delay of
+  the port budgets calls for.

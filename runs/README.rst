@@ -847,3 +847,27 @@ the named commit, with ``ECO_BASE`` set to copies of the base layouts that commi
      - 51,477 (none changed)
      - 137,923
      - revision_eco
+   * - release-4
+     - 7ef02df
+     - all
+     - make signoff on a clean checkout: both revisions to GDS, six sign-off runs, own checks, hand-off; signoff: 33 passed, 3 open, 2 failed
+     - +57.6
+     - 0
+     - +9.1
+     -
+     - 0
+     - 182,578 placed, 216,984 routed
+     - 137,923
+     - release
+   * - mutants-wrap-1
+     - before 3081842
+     - hrw_top
+     - ``--only coverage,mutants`` with counter_wrap as an extra bench: coverage passed, mutants failed to build (the flattened mutant RTL has no ``u_counters``); the run went to ``make bench-extra`` instead
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - mutants

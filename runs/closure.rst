@@ -153,7 +153,7 @@ not examined. The fixes change the top's layout, which the release run and the r
 so none is applied yet and the class is listed as open.
 
 The top without hold repair at global route (closure-5)
-======================================================
+=======================================================
 
 Of the fixes estimated above, the one that changes no constraint, clock or RTL was made first: the top's global
 route stage no longer repairs hold (``GRT_REPAIR_HOLD = 0`` in the top's settings; ``flow/global_route.tcl``
@@ -208,7 +208,11 @@ Hold buffers by class at the top (``scripts/hold_buffers.tcl`` on each final lay
 The partition-pin class fell to a third and the logic-gate class to a sixth, as the trace had put them on the
 global route stage's clock estimate. The input-port, clock-gate and crossing classes, which the trace put on the
 clock derates' early and late spread where launch and capture share no clock path, are as they were; they stay
-open. The sign-off command on the closure-5 top (``--only placement,routing,power,parasitics,slack --record``):
+open. One correction to the trace's estimate for the input ports: the port budgets count from the mean arrival
+of all the clock's registers (the sign-off command's ``at_mean_arrival``), and the ingress registers are 2,780 of
+the top's 10,072 registers of both clocks (about 30% of ``core_clk``'s, counted from the netlist), so a group clocked 40 ps early would pull that mean about 11 ps with it and gain about 29 ps,
+not 40, against the median deficit of 36.8 ps. The fix needs the ingress registers on a tree of their own, hung
+from an earlier trunk net, which the flow does not build yet. The sign-off command on the closure-5 top (``--only placement,routing,power,parasitics,slack --record``):
 
 .. code-block:: text
 

@@ -144,3 +144,86 @@ as open. Release 1.0 is not declared.
 The first attempt of this run, on commit fefda39, was stopped after 11 minutes: the two partitions' rounds, run
 side by side, wrote the same design file of the revision at once, and the lane's round failed. The run now writes
 the revision's constraints and design files once before the rounds.
+
+Release run on the closure-5 top (release-4)
+============================================
+
+``make signoff`` was run on a clean clone of commit 7ef02df (run release-4), with an empty ``build/`` and the
+default jobs. The clone's sibling folder with the locked limits was put in place only after the run had begun, so
+the four partition runs, which had started, found no locked limits and gave ``lock`` as not applicable; the lock
+was then compared for each of those configurations on the same clone (``--only lock``, each PASS, 2 of 2 and 1 of
+1 items), and the two tops' runs, which started later, passed it themselves. It took 3 hours 43 minutes: 7 and 5
+minutes for the partitions' layouts, 14 for the top's (from an empty build), 19 and 10 for the partitions' rounds,
+10 for the top's, 33 and 78 minutes for the partitions' base sign-off runs, 45 and 70 for their revision runs,
+and 124 and 127 minutes for the two tops' runs. Every layout came out byte for byte that of closure-5 (the top) and of
+closure-4 (the partitions), and every revised layout is its base's.
+
+Its last line was ``signoff: 33 passed, 3 open, 2 failed``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 18 52
+
+   * - Step
+     - Result
+     - Figures
+   * - Sign-off, hrw_lane
+     - SIGNOFF PASS
+     - 28 checks, record among them, lock apart (above); setup +40.6 ps, hold +10.5 ps, 25.85 mW, 203.5 Gb/s
+   * - Sign-off, hrw_rules
+     - SIGNOFF PASS
+     - 28 checks, lock apart; setup +41.9 ps, hold +12.0 ps, 47.89 mW
+   * - Sign-off, hrw_top
+     - SIGNOFF PASS
+     - 30 checks, lock, drc, lvs, levels and record among them; setup +57.6 ps, hold +9.1 ps, 162.16 mW with the
+       partitions' runs, IR 0.76%, 203.5 Gb/s
+   * - Sign-off, hrw_lane_eco
+     - SIGNOFF OPEN
+     - 27 checks pass, lock apart; frozen and the changed-share goal open (``tool:`` rows); setup +25.2 ps, hold
+       +10.5 ps at 961.5 ps, 26.49 mW, IR 0.50%, 209.8 Gb/s
+   * - Sign-off, hrw_rules_eco
+     - SIGNOFF OPEN
+     - 27 checks pass, lock apart; frozen and the changed-share goal open; setup +26.5 ps, hold +12.0 ps, 48.94 mW,
+       IR 0.50%
+   * - Sign-off, hrw_top_eco
+     - SIGNOFF OPEN
+     - 28 checks pass, lock, drc, lvs and record among them; frozen and the changed-share goal open (``tool:`` rows),
+       levels open on the partitions' open runs; setup +38.3 ps, hold +9.1 ps at 961.5 ps, 166.13 mW, IR 0.77%,
+       209.8 Gb/s
+   * - Equivalence of the final netlists, base
+     - passed
+     - EQUIVALENT at every level
+   * - Equivalence of the revised netlists with the base's
+     - passed
+     - EQUIVALENT at every level
+   * - Change count of the rounds
+     - passed
+     - 0 cells added, removed, resized or moved at every level (37,031, 17,383 and 51,477 base cells), no SLVT cell,
+       each revised DEF the base's byte for byte
+   * - Scan flush, both revisions
+     - passed
+     - lane 4 of 4 chains, rule partition 4 of 4, top 23 of 23 through the partitions, in each revision
+   * - Physical checks, hrw_lane, both revisions
+     - failed
+     - utilization 49.41% against 48% within one point (``signoff/pending``); SLVT 0%
+   * - Physical checks, hrw_rules and hrw_top, both revisions
+     - passed
+     - rule partition 55.65%; channels 4.30 to 6.02 um; SLVT 0%
+   * - Reset check, four-state
+     - passed
+     - 4 of 4 runs, on the RTL that both revisions share
+   * - Flat timing, base
+     - passed
+     - func setup +57.7 ps at SS, hold +10.2 ps at FF; shift and capture hold +9.6 ps at FF
+   * - Flat timing, revision
+     - passed
+     - func setup +38.4 ps at SS, hold +10.2 ps at FF; shift and capture hold +9.6 ps at FF
+   * - Hand-off views
+     - passed
+     - both revisions, every level, in 57 s
+
+The base passes the sign-off command at every level in one run, record included, and against release-3 the top
+gains 44.6 ps of setup and 3.6 ps of hold with 10,883 fewer hold buffers. The project's utilization check still
+fails on the lane, so the base is not signed off as a whole. Every level now meets the revision unchanged, so all
+three revision runs meet the frozen check's refusal to compare a layout with itself, and the top's levels check
+reads the partitions' open runs as open. Release 1.0 is not declared.
