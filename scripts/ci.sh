@@ -2,10 +2,10 @@
 # Runs each CI step, keeps going after a failure, and ends with one summary line.
 #
 # After the quick checks, two groups run side by side, since neither reads what the other writes:
-# the simulation group (the sign-off command's bench, coverage and mutants checks at every level,
-# the four-state runs and the extra bench runs) and the implementation group (reset check,
-# synthesis, the lane's placement and its checks, and the early sign-off checks). Each step still
-# runs whole and is counted on its own.
+# the simulation group (the sign-off command's bench, coverage and mutants checks of the top and the
+# lane, the four-state runs and the extra bench runs) and the implementation group (reset check,
+# synthesis, the lane's placement and its checks, the early sign-off checks, then the rule
+# partition's bench checks). Each step still runs whole and is counted on its own.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -40,6 +40,12 @@ signoff_step() {
   step "$name" bash -c 'signoff "$@" | tee /dev/stderr | tail -1 | grep -Eq "^SIGNOFF (PASS|OPEN|PARTIAL)"' _ "$@"
 }
 
+# The sign-off command's lock, design, bench, coverage and mutants checks of one level
+bench_level() {
+  signoff_step "bench_$1" run "signoff/$1.toml" --only lock,design,bench,coverage,mutants -j 8 \
+    --out "build/signoff/ci_$1"
+}
+
 # Every step's name, in the order of the summary; a step that leaves no status fails.
 order=(lock model lint lint_two_lookups bench_hrw_top bench_hrw_lane bench_hrw_rules bench_four_state bench_extra
   reset_unknown reset_unknown_case synth_rules synth_top flow_lane physical_checks_case eco_count_case
@@ -58,9 +64,8 @@ step lint_two_lookups make lint-rl2
 # Simulation group: design rules, bench, coverage and mutants at every level (coverage since the RTL
 # freeze), the same runs in four-state simulation, and the bench runs beyond the sign-off command's list
 (
-  for level in hrw_top hrw_lane hrw_rules; do
-    signoff_step "bench_${level}" run "signoff/${level}.toml" --only lock,design,bench,coverage,mutants -j 8 \
-      --out "build/signoff/ci_${level}"
+  for level in hrw_top hrw_lane; do
+    bench_level "$level"
   done
   step bench_four_state make bench-four-state
   step bench_extra make bench-extra
@@ -84,6 +89,9 @@ simulation=$!
   signoff_step early_lane run signoff/hrw_lane.toml --early build/pnr/hrw_lane/3_2_stitch.def -j 8
   signoff_step early_rules run signoff/hrw_rules.toml --early build/syn/hrw_rules/hrw_rules.v -j 8
   signoff_step early_top run signoff/hrw_top.toml --early build/syn/hrw_top/hrw_top.v -j 8
+
+  # The rule partition's bench, coverage and mutants checks, here since this group ends first
+  bench_level hrw_rules
 ) &
 implementation=$!
 wait "$simulation" "$implementation"
