@@ -12,6 +12,8 @@ handoff_views = $(addprefix $(call handoff_layouts,$(1),$(2))/,6_final.gds $(2).
 handoff_manifests = $(foreach level,$(LEVELS),$(HANDOFF_DIR)/$(1)/$(level)/manifest.sha256)
 handoff_name = $(patsubst 6_final.%,$(2).%,$(notdir $(1)))
 handoff_clock = $(if $(filter base,$(1)),1.0 GHz,$(REVISION_NAME))
+# The run that built the views, named in each manifest's first line when given (make handoff HANDOFF_RUN=...)
+HANDOFF_RUN ?=
 
 # Build
 # Both revisions build their levels in order, since the top reads its partitions' views and a
@@ -53,7 +55,7 @@ $(HANDOFF_MANIFESTS): $(HANDOFF_DIR)/%/manifest.sha256:
 	mkdir -p $(@D)
 	$(foreach view,$^,cp $(view) $(@D)/$(call handoff_name,$(view),$(notdir $*));)
 	cd $(@D) && { \
-	  echo "# $(notdir $*), $(patsubst %/,%,$(dir $*)) at $(call handoff_clock,$(patsubst %/,%,$(dir $*))), collected at commit $(ECO_COMMIT)"; \
+	  echo "# $(notdir $*), $(patsubst %/,%,$(dir $*)) at $(call handoff_clock,$(patsubst %/,%,$(dir $*))), collected at commit $(ECO_COMMIT)$(if $(HANDOFF_RUN),$(comma) run $(HANDOFF_RUN))"; \
 	  sha256sum $(foreach view,$^,$(call handoff_name,$(view),$(notdir $*))); \
 	} > $(@F).new
 	mv $@.new $@

@@ -4,6 +4,8 @@
 # all six configurations, and the project's own checks on both revisions.
 # Keeps going after a failure and ends with one summary line. Misses stand in signoff/pending.
 #
+# RELEASE_RUN names the run in the hand-off manifests (RELEASE_RUN=release-N make signoff).
+#
 # Jobs: the partitions side by side, then the top's layout beside the partitions' sign-off runs
 # and rounds, then the two tops' sign-off runs side by side with the own checks.
 set -uo pipefail
@@ -128,7 +130,7 @@ step revision_flat_timing make revision-flat-timing
 wait
 
 # The views for chip integration of both revisions, once nothing reads the layouts
-step handoff make handoff
+step handoff make handoff HANDOFF_RUN="${RELEASE_RUN:-}"
 
 passed=$(grep -lx passed "$status_dir"/* | wc -l)
 open_steps=$(grep -lx open "$status_dir"/* | xargs -r -n1 basename | tr '\n' ' ')
