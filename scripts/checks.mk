@@ -99,3 +99,25 @@ flat-timing-compare:
 	@$(foreach mode,$(TIMING_MODES),$(foreach corner,$(TIMING_CORNERS),\
 	  $(foreach partition,$(FLAT_PARTITIONS),$(call partition_timing,$(partition),$(mode),$(corner)) || true;) \
 	  echo "$(mode) $(corner): alone $(call inside_hold,$(foreach partition,$(FLAT_PARTITIONS),$(ALONE_DIR)/$(partition)/$(mode)_$(corner).summary.txt)); flat $(call inside_hold,$(FLAT_DIR)/$(mode)_$(corner).summary.txt)";))
+
+# Layouts of this build against another's (COMPARE_BUILD=folder): the DEF of every level of both revisions by
+# its SHA-256, and the GDS by a digest without the stream's write dates (scripts/gds_digest.py). Fails on any
+# difference or missing file; compare-layouts-case shows it failing on a GDS with one byte changed.
+COMPARE_BUILD ?=
+COMPARE_FILES = $(foreach level,$(LEVELS),pnr/$(level)/6_final.def pnr/$(level)/6_final.gds \
+    eco/$(level)/6_final.def eco/$(level)/6_final.gds)
+.PHONY: compare-layouts compare-layouts-case
+compare-layouts:
+	@test -n "$(COMPARE_BUILD)" || { echo "COMPARE_BUILD names the other build folder"; exit 1; }
+	@digest() { case $$1 in *.gds) python3 scripts/gds_digest.py $$1 ;; *) sha256sum $$1 ;; esac | cut -d' ' -f1; }; \
+	differ=0; for file in $(COMPARE_FILES); do \
+	  a=$$(digest $(BUILD_DIR)/$$file) && b=$$(digest $(COMPARE_BUILD)/$$file) \
+	    || { echo "FAIL $$file: missing or unreadable"; differ=1; continue; }; \
+	  if [ "$$a" = "$$b" ]; then echo "same   $$file $$a"; else echo "DIFFER $$file $$a $$b"; differ=1; fi; \
+	done; exit $$differ
+
+compare-layouts-case:
+	@mkdir -p $(CHECKS_DIR)/compare_case/pnr/hrw_lane
+	python3 -c "import sys; d = bytearray(open(sys.argv[1], 'rb').read()); d[len(d) // 2] ^= 1; open(sys.argv[2], 'wb').write(d)" \
+	    $(BUILD_DIR)/pnr/hrw_lane/6_final.gds $(CHECKS_DIR)/compare_case/pnr/hrw_lane/6_final.gds
+	! $(MAKE) -s compare-layouts COMPARE_BUILD=$(CHECKS_DIR)/compare_case COMPARE_FILES=pnr/hrw_lane/6_final.gds
