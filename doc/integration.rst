@@ -18,6 +18,10 @@ revision's layouts and netlists are the base's. ``make eco-equivalence-LEVEL`` p
 the base's, register by register. The chip sees the same block in both, except for the ``core_clk`` period and the
 port budgets that follow it.
 
+These notes describe release 1.0: commit c593418, built and judged by the release run release-5. The base is
+signed off by the sign-off command at every level; the revision is not, and the block as a whole is not signed
+off while a miss stands in ``signoff/pending`` (Open items).
+
 
 Clocks
 ======
@@ -184,15 +188,15 @@ out because the drops of the levels add:
    * - ``hrw_top``
      - M7
      - 1.5%
-     - 0.76% (7ef02df, release-4)
+     - 0.76% (c593418, release-5)
    * - ``hrw_lane``
      - M6
      - 1.0%
-     - 0.49% (7ef02df, release-4, the closure-4 layout)
+     - 0.49% (c593418, release-5, the closure-4 layout)
    * - ``hrw_rules``
      - M6
      - 1.0%
-     - 0.48% (7ef02df, release-4, the closure-4 layout)
+     - 0.48% (c593418, release-5, the closure-4 layout)
 
 The chip grid must feed every M7 strap along its length. The specification (section Power grid) sizes the straps
 for feed points every 43.2 um along each strap, and the sign-off command's IR check feeds each rail at all of its
@@ -255,7 +259,7 @@ the block has no lock-up latches. There are 23 chains on ``scan_in[22:0]`` and `
 Each partition's flops are split evenly over its four chains, 12,439 in a lane and 3,366 in the rule partition (the
 specification, section Size). Chains 20 to 22 hold the top's 10,076 flops less the four asynchronous stages, 10,072
 in all. Their split between the clocks is not in our records. ``make scan-flush-LEVEL`` lists every chain with its
-length and whether it inverts, and in the release run release-4 (7ef02df) every chain flushed at every level, in
+length and whether it inverts, and in the release run release-5 (c593418) every chain flushed at every level, in
 both revisions.
 
 
@@ -292,7 +296,8 @@ for each revision and level:
    * - ``LEVEL.MODE.sdc`` (base), ``LEVEL.MODE.r104.sdc`` (revision)
      - Constraints of func, shift and capture, as the flow and sign-off use them.
    * - ``manifest.sha256``
-     - A line naming the level, revision, clock and the commit that collected them, then the SHA-256 of every file.
+     - A line naming the level, revision, clock, the commit that collected them and, when given, the run that built
+       them (``HANDOFF_RUN``), then the SHA-256 of every file.
        ``sha256sum -c manifest.sha256`` checks the folder.
 
 .. list-table::
@@ -358,8 +363,8 @@ The outlines are frozen and the revision keeps them:
 
 Figures are the sign-off command's unless another check is named, setup at SS and hold at FF. Each names its
 commit and run, which the run list (Runs) describes. Both revisions' figures are from the whole sign-off runs of
-the release run release-4 (commit 7ef02df, the closure-5 layouts), and ``make handoff`` runs the rounds again on
-the base in ``build/pnr``.
+the release run release-5 (commit c593418, release 1.0; its layouts are release-4's and closure-5's, compared by
+``make compare-layouts``), whose ``make handoff`` collected the views, and whose manifests name that run.
 
 .. list-table::
    :header-rows: 1
@@ -369,27 +374,27 @@ the base in ``build/pnr``.
      - Base, 1.0 GHz
      - Revision, 1.04 GHz
    * - ``hrw_lane`` setup, hold
-     - +40.6 ps, +10.5 ps, SIGNOFF PASS (7ef02df, release-4)
-     - +25.2 ps, +10.5 ps on the base layout, which the round left unchanged; SIGNOFF OPEN, open only on the frozen check's refusal to compare the unchanged layout with itself and the change-share goal (7ef02df, release-4)
+     - +40.6 ps, +10.5 ps, SIGNOFF PASS (c593418, release-5)
+     - +25.2 ps, +10.5 ps on the base layout, which the round left unchanged; SIGNOFF OPEN, open only on the frozen check's refusal to compare the unchanged layout with itself and the change-share goal (c593418, release-5)
    * - ``hrw_rules`` setup, hold
-     - +41.9 ps, +12.0 ps, SIGNOFF PASS (7ef02df, release-4)
-     - +26.5 ps, +12.0 ps on the base layout, unchanged; SIGNOFF OPEN as the lane (7ef02df, release-4)
+     - +41.9 ps, +12.0 ps, SIGNOFF PASS (c593418, release-5)
+     - +26.5 ps, +12.0 ps on the base layout, unchanged; SIGNOFF OPEN as the lane (c593418, release-5)
    * - ``hrw_top`` setup, hold
-     - +57.6 ps, +9.1 ps, SIGNOFF PASS (7ef02df, release-4)
-     - +38.3 ps, +9.1 ps on the base layout, unchanged; SIGNOFF OPEN as the lane, and levels open on the partitions' open runs (7ef02df, release-4)
+     - +57.6 ps, +9.1 ps, SIGNOFF PASS (c593418, release-5)
+     - +38.3 ps, +9.1 ps on the base layout, unchanged; SIGNOFF OPEN as the lane, and levels open on the partitions' open runs (c593418, release-5)
    * - Flat timing, every mode
-     - func setup +57.7 ps and hold +10.2 ps, shift and capture hold +9.6 ps (7ef02df, release-4,
+     - func setup +57.7 ps and hold +10.2 ps, shift and capture hold +9.6 ps (c593418, release-5,
        ``make flat-timing``)
-     - func setup +38.4 ps, hold +10.2 ps; shift and capture hold +9.6 ps (7ef02df, release-4, ``make revision-flat-timing``)
+     - func setup +38.4 ps, hold +10.2 ps; shift and capture hold +9.6 ps (c593418, release-5, ``make revision-flat-timing``)
    * - Lane throughput, least of four lanes
-     - 203.5 Gb/s against 200 (7ef02df, release-4)
-     - 209.8 Gb/s, the bench run at 0.9615 ns (7ef02df, release-4)
+     - 203.5 Gb/s against 200 (c593418, release-5)
+     - 209.8 Gb/s, the bench run at 0.9615 ns (c593418, release-5)
    * - Power
-     - lane 25.85 mW, rule partition 47.89 mW, top with the partitions 162.16 mW (7ef02df, release-4)
-     - lane 26.49 mW, rule partition 48.94 mW, top with the partitions 166.13 mW (7ef02df, release-4)
+     - lane 25.85 mW, rule partition 47.89 mW, top with the partitions 162.16 mW (c593418, release-5)
+     - lane 26.49 mW, rule partition 48.94 mW, top with the partitions 166.13 mW (c593418, release-5)
    * - Static IR drop
-     - lane 0.49%, rule partition 0.48%, top 0.76% (7ef02df, release-4)
-     - lane 0.50%, rule partition 0.50%, top 0.77% at the revision's power (7ef02df, release-4)
+     - lane 0.49%, rule partition 0.48%, top 0.76% (c593418, release-5)
+     - lane 0.50%, rule partition 0.50%, top 0.77% at the revision's power (c593418, release-5)
 
 The power figures are from the sign-off excerpts of those runs. Their activity comes from a run without cell
 delays, so glitch power is left out, and each SRAM counts at its 2.5 mW. The specification's estimate for the
@@ -399,14 +404,16 @@ block is about 140 mW.
 Open items
 ==========
 
-* The design is not signed off. The release run (7ef02df, release-4) passes the sign-off command at every level of the base, but ``signoff/pending`` holds
+* The design is not signed off. The release run (c593418, release-5) passes the sign-off command at every level of the base, but ``signoff/pending`` holds
   the lane's utilization after routing, 49.41% against 48% within one point, which four attempts missed (run
   record "Closure at 1.0 GHz: hold and utilization", section "Lane utilization, attempts").
 * The revision is not signed off. No level needs a change at 961.5 ps, so every revised layout is the base's byte
   for byte, and the sign-off command's frozen check refuses to compare a layout with itself. The three revision
   runs are open on that check and on the change-share goal that needs its counts (``tool:`` rows in
-  ``signoff/pending``), and the top's levels check reads the partitions' runs as open. ``make eco-count-LEVEL``
-  stands in for the frozen check on those layouts.
+  ``signoff/pending``), and the top's levels check reads the partitions' runs as open. Every other check of the
+  three runs passes (lock, drc, lvs, slack and record among them). ``make eco-count-LEVEL`` stands in for the
+  frozen check and the change share on those layouts: it fails on any difference from the base DEF, and finds
+  none.
 * The top carries 13,766 hold buffers (24,649 before closure-5 left hold to the repairs on extracted wires). The
   rest are traced (run record "Closure at 1.0 GHz: hold and utilization") to the clock derates' early and late
   spread on paths that share no clock path: input ports (3,462), D pins behind clock gates (4,879), the

@@ -1324,8 +1324,40 @@ edges on both the row grid and the M4 track grid.
 
 The lane came out 18 um wider than the first estimate because its placed cell area is 6,674 um² against 5,640. The
 die is 451 um wide: two side strips, two lanes of 156.9 um, the rule partition of 76.6 um and two channels of 6 um.
-Stacked lanes leave a channel of 4.32 um between them. These outlines are not frozen yet: they are set again from the
-frozen RTL's placed cell area.
+Stacked lanes leave a channel of 4.32 um between them.
+
+**Outlines at the freeze.** Set again from the frozen RTL's placed cells, taps and macros at the same fixed
+heights, the outlines came out as before (die edges 2.16 um outside the core; runs lane-place-3 and rules-place-4):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 22 22 14 14 12
+
+   * - Level
+     - Core (um)
+     - Die (um)
+     - Core area (um2)
+     - Die area (um2)
+     - Placed utilization
+   * - hrw_lane
+     - 152.604 x 140.400
+     - 156.924 x 144.720
+     - 21,425.6
+     - 22,710.0
+     - 47.65% (target 48%)
+   * - hrw_rules
+     - 72.306 x 289.440
+     - 76.626 x 293.760
+     - 20,928.2
+     - 22,509.7
+     - 54.90% (target 55%)
+   * - hrw_top
+     - 446.526 x 308.880
+     - 450.846 x 313.200
+     - 137,923.0
+     - 141,205.0
+     - partitions, strips and channels
+
 
 
 Power grid

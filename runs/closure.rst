@@ -320,3 +320,47 @@ The band is 48% within one point, so 49.0% at most. Of the 7,050 um2 of cells, t
 73. Attempt 2 bought 0.17 points with 31 ps of setup, which the 1.04 GHz revision needs, so it was not kept. The
 miss stays in ``signoff/pending``: what limits it is the flops' area in an outline sized at placement (47.65%), and
 the hold buffers on input port paths that the port budgets call for.
+
+Cell counts
+===========
+
+The specification (section Size) plans each level's placed cells from the units of the frozen RTL and what
+placement adds, within 1%. The placed column is from run closure-4 on commit 4cd1aa8 (``make cell-kinds-LEVEL``,
+placed after scan stitching), which the later runs keep; the routed counts at the final stage are from release-4
+(commit 7ef02df, the top of closure-5; the top had 62,364 in closure-4), whose layouts release-5 (c593418) rebuilt
+unchanged, with release-1 (c80357b) for comparison.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 14 16 16 16 18
+
+   * - Level
+     - Statement of work
+     - Plan, placed
+     - Placed, closure-4
+     - After routing, release-4
+     - After routing, release-1
+   * - ``hrw_lane``, each of four
+     - 21,000
+     - 33,042
+     - 33,049
+     - 37,031
+     - 46,248
+   * - ``hrw_rules``
+     - 20,000
+     - 15,730
+     - 15,768
+     - 17,383
+     - 18,346
+   * - ``hrw_top``, own cells
+     - 10,000
+     - 34,527
+     - 34,614
+     - 51,477
+     - 58,643
+   * - block
+     - about 114,000
+     - 182,425 within 1,820
+     - 182,578
+     - 216,984
+     - 261,981
