@@ -6,7 +6,7 @@ One row for each run that decided something. Timing is at the slow corner with t
 stage named; hold, overflow and DRC are blank until a stage measures them. Area is the core area. The runs of the
 first full pass (first_pass) were made with ``make final-LEVEL`` in ``build/`` on the working tree of the named
 commit, or of the time before it. Runs on a commit were made with ``make BUILD_DIR=build/rec ...`` from that
-commit; the others ran on the working tree of the time, before the named commit. The release runs (release-1 and release-3) are
+commit; the others ran on the working tree of the time, before the named commit. The release runs (release-1, release-3, release-4 and release-5) are
 ``make signoff`` on a clean checkout of their commits, and release-2 a whole sign-off run of the top on its build; the
 scan order trial (scan-order-1) ran on a copy of its commit with the trial's changes, which are not in the flow.
 The closure runs (closure-N) are ``make final-LEVEL`` on the named commit in a build folder of their own, and the
@@ -871,3 +871,39 @@ the named commit, with ``ECO_BASE`` set to copies of the base layouts that commi
      -
      -
      - mutants
+   * - frozen-retry-2
+     - c593418
+     - revision, all
+     - ``signoff run signoff/LEVEL_eco.toml --only frozen`` on release-4's layouts: refused at every level ("frozen.start is the final layout itself")
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - release
+   * - release-5
+     - c593418
+     - all
+     - make signoff on a clean checkout with the locked limits in place (release 1.0): both revisions to GDS, six sign-off runs, own checks, hand-off; signoff: 33 passed, 3 open, 2 failed; layouts the same as release-4's
+     - +57.6
+     - 0
+     - +9.1
+     -
+     - 0
+     - 182,578 placed, 216,984 routed
+     - 137,923
+     - release
+   * - release-5-bars
+     - c593418
+     - base, all
+     - ``signoff run signoff/LEVEL.toml --release`` on the release-5 build: lane and rule partition SIGNOFF PASS, top SIGNOFF PASS (30 checks)
+     - +57.6
+     - 0
+     - +9.1
+     -
+     - 0
+     -
+     - 137,923
+     - release

@@ -227,3 +227,158 @@ gains 44.6 ps of setup and 3.6 ps of hold with 10,883 fewer hold buffers. The pr
 fails on the lane, so the base is not signed off as a whole. Every level now meets the revision unchanged, so all
 three revision runs meet the frozen check's refusal to compare a layout with itself, and the top's levels check
 reads the partitions' open runs as open. Release 1.0 is not declared.
+
+Release 1.0 (release-5)
+=======================
+
+``make signoff`` was run on a clean clone of commit c593418 (run release-5), with an empty ``build/``, the default
+jobs, and the locked limits beside the clone from the start, so that the lock check ran in all six
+configurations. ``runs/signoff.csv`` was as recorded before release-4 (commit 7ef02df) on the same layouts, and
+every record check passed against it. The run took 3 hours 42 minutes: 8 and 6 minutes for the partitions'
+layouts, 13 for the top's (from an empty build), 18 and 10 for the partitions' rounds, 10 for the top's, 34 and
+80 minutes for the partitions' base sign-off runs, 50 and 80 for their revision runs, and 117 and 115 minutes for
+the two tops' runs. While it ran, the first parallel CI run, the base sign-off runs with ``--release`` (below) and
+part of a first top run with ``--release`` shared the machine; that top run was stopped when free memory fell to
+8 GB, and started again once the release run's top runs were in their last check.
+
+Its last line was ``signoff: 33 passed, 3 open, 2 failed``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 18 52
+
+   * - Step
+     - Result
+     - Figures
+   * - Sign-off, hrw_lane
+     - SIGNOFF PASS
+     - 29 checks, lock and record among them; setup +40.6 ps, hold +10.5 ps, 25.85 mW, 203.5 Gb/s
+   * - Sign-off, hrw_rules
+     - SIGNOFF PASS
+     - 29 checks, lock and record among them; setup +41.9 ps, hold +12.0 ps, 47.89 mW
+   * - Sign-off, hrw_top
+     - SIGNOFF PASS
+     - 30 checks, lock, drc, lvs, levels and record among them; setup +57.6 ps, hold +9.1 ps, 162.16 mW with the
+       partitions' runs, IR 0.76%, 203.5 Gb/s
+   * - Sign-off, hrw_lane_eco
+     - SIGNOFF OPEN
+     - 28 checks pass, lock among them; frozen and the changed-share goal open (``tool:`` rows); setup +25.2 ps,
+       hold +10.5 ps at 961.5 ps, 26.49 mW, 209.8 Gb/s
+   * - Sign-off, hrw_rules_eco
+     - SIGNOFF OPEN
+     - 28 checks pass; frozen and the changed-share goal open; setup +26.5 ps, hold +12.0 ps, 48.94 mW
+   * - Sign-off, hrw_top_eco
+     - SIGNOFF OPEN
+     - 28 checks pass, lock, drc, lvs and record among them; frozen and the changed-share goal open (``tool:``
+       rows), levels open on the partitions' open runs; setup +38.3 ps, hold +9.1 ps at 961.5 ps, 166.13 mW,
+       209.8 Gb/s
+   * - Equivalence of the final netlists, base
+     - passed
+     - EQUIVALENT at every level
+   * - Equivalence of the revised netlists with the base's
+     - passed
+     - EQUIVALENT at every level
+   * - Change count of the rounds
+     - passed
+     - every revised DEF the base's byte for byte, 0 cells changed, no SLVT cell
+   * - Scan flush, both revisions
+     - passed
+     - lane 4 of 4 chains, rule partition 4 of 4, top 23 of 23 (63,194 scan flops, each on one chain)
+   * - Physical checks, hrw_lane, both revisions
+     - failed
+     - utilization 49.41% against 48% within one point (``signoff/pending``)
+   * - Physical checks, hrw_rules and hrw_top, both revisions
+     - passed
+     - rule partition 55.65%; channels 4.30 to 6.02 um; SLVT 0%
+   * - Reset check, four-state
+     - passed
+     - 4 of 4 runs, 26 top outputs known from cycle 1 after release with traffic
+   * - Flat timing, base
+     - passed
+     - func setup +57.7 ps at SS, hold +10.2 ps at FF; shift and capture hold +9.6 ps at FF
+   * - Flat timing, revision
+     - passed
+     - func setup +38.4 ps at SS, hold +10.2 ps at FF; shift and capture hold +9.6 ps at FF
+   * - Hand-off views
+     - passed
+     - both revisions, every level, in 63 s
+
+Against release-4
+-----------------
+
+``make compare-layouts COMPARE_BUILD=...`` on the two builds found every DEF of both revisions the same by
+SHA-256, and every GDS the same by its digest without the stream's write dates (``scripts/gds_digest.py``). The
+GDS files themselves differ by SHA-256 in those dates only. Every figure above equals release-4's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - File (base, and revision under ``eco/``)
+     - Digest in release-4 and release-5
+   * - ``hrw_lane`` DEF, both revisions
+     - 54328b6541666b92ba6045037eafb3ccbb0407697a5e4ff55c8a3190f79f965c
+   * - ``hrw_lane`` GDS without dates, both revisions
+     - b9e1156264e6a01657f64901f099ccde24b8680a57d5e51acc76dca81ff6e1a9
+   * - ``hrw_rules`` DEF, both revisions
+     - 991add1363f41f175487ba7b9c742763e50418ce35f4c55e20682c66eae12f8d
+   * - ``hrw_rules`` GDS without dates, both revisions
+     - 45c58a41ecce9a9c006c3ce3f7e04b89f7c6482dd62276657580aba8245024bc
+   * - ``hrw_top`` DEF, both revisions
+     - f66b8f95fecf10d612cf792704d0e454e29be4ce2197f655a9b8424393142469
+   * - ``hrw_top`` GDS without dates, both revisions
+     - 245b1931cfaf3631d82689989078a92253d037d6454f05f11d1d062be4ee1ede
+
+``make compare-layouts-case`` fails as it should on a copy of the lane's GDS with one byte changed, and the
+digest fails on a stream cut short (no ENDLIB record).
+
+Release bars
+------------
+
+``signoff run signoff/LEVEL.toml --release`` was run on the release-5 build for the three base configurations,
+each with a folder of its own (``--out build/signoff/release_LEVEL``); the excerpts are
+``runs/signoff/release_LEVEL.txt``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 60
+
+   * - Configuration
+     - Last line
+     - Notes
+   * - hrw_lane
+     - SIGNOFF PASS
+     - 29 checks passed, 80 minutes at 3 jobs; the same checks and items as the run without ``--release``
+   * - hrw_rules
+     - SIGNOFF PASS
+     - 29 checks passed, 31 minutes at 3 jobs; the same checks and items as the run without ``--release``
+   * - hrw_top
+     - SIGNOFF PASS
+     - 30 checks passed, drc, lvs and levels among them, 78 minutes at 10 jobs (a first run at 4 jobs was stopped
+       when free memory fell to 8 GB beside the release run's two top runs, and is not counted); the same checks
+       and items as the run without ``--release``
+
+``--release`` was not run on the three revision configurations: each holds open rows in ``signoff/pending`` (the
+frozen check and the change-share goal, and at the top the levels check), and a release run allows nothing open,
+so it could only fail on those rows.
+
+Hand-off
+--------
+
+``make handoff`` ran last in the release run. Its manifests were then written again on the same build with
+``make handoff ECO_COMMIT="c593418, run release-5"``, so that their first line names the run (``collected at commit
+c593418, run release-5``); the views were not rebuilt, the files listed are those of the first copy, and
+``sha256sum -c`` passes in every folder. Later checkouts name the run with ``HANDOFF_RUN`` (``RELEASE_RUN`` in
+``make signoff``).
+
+Not checked in this run
+-----------------------
+
+* ``make bench-extra`` (the DR-21 and counter_wrap runs) is not part of ``make signoff``. It was run afterwards on
+  the release clone: ``pass +test=egress_events`` and ``pass +test=counter_wrap``, in one minute.
+* The lane's utilization fails as before; the revision is not signed off by the command (the frozen refusal),
+  with ``make eco-count-LEVEL`` standing in.
+
+The base passes the sign-off command at every level in this one run with the locked limits in place, and release
+1.0 is declared on it at commit c593418. The design as a whole is not signed off: the lane's utilization stands in
+``signoff/pending``, and so do the revision's ``tool:`` rows.
