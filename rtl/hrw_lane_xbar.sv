@@ -150,6 +150,7 @@ module hrw_lane_xbar import hrw_pkg::*; #(
   logic word_full;
   logic exact_full;
   logic hold;
+  logic hold_again;
   logic overflow;
   logic [5:0][31:0][7:0] rotate_level;
   logic [31:0][7:0] rotated;
@@ -162,9 +163,10 @@ module hrw_lane_xbar import hrw_pkg::*; #(
   assign exact_full = offset_sum == 6'd32;
   assign overflow = offset_sum > 6'd32;
 
-  // A word that fills exactly is held back one step, because the step after it may carry no bytes
-  // and still end the message, and the held word must then leave with TLAST.
+  // A word that fills exactly is held back until a step brings bytes or ends the message, because
+  // steps without bytes (deleted fields) may follow it and the last of them must send it with TLAST.
   assign hold = packed_valid && exact_full && !packed_last;
+  assign hold_again = packed_valid && held && packed_bytes == 6'd0 && !packed_last;
 
   assign rotate_level[0] = packed_data;
 
@@ -203,6 +205,8 @@ module hrw_lane_xbar import hrw_pkg::*; #(
       emit_last = 1'b1;
       emit_error = held_error;
       emit_user = held_user;
+    end else if (hold_again) begin
+      credit_return = 1'b1;
     end else if (packed_valid && held) begin
       // The held word leaves on this step's credit; the step's own bytes start a new word.
       emit_valid = 1'b1;
@@ -244,7 +248,7 @@ module hrw_lane_xbar import hrw_pkg::*; #(
       if (flush) begin
         held <= 1'b0;
       end else if (packed_valid) begin
-        held <= hold;
+        held <= hold || hold_again;
       end
       if (emit_valid) begin
         started <= !emit_last;
@@ -253,7 +257,7 @@ module hrw_lane_xbar import hrw_pkg::*; #(
   end
 
   always_ff @(posedge core_clk) begin
-    if (packed_valid) begin
+    if (packed_valid && !hold_again) begin
       held_error <= packed_error;
       held_user <= packed_user;
       flush_bytes <= overflow ? {1'b0, offset_sum[4:0]} : packed_bytes;
