@@ -52,7 +52,7 @@ module hrw_lane_edit import hrw_pkg::*; (
 );
 
   localparam int QUEUE_DEPTH = 4;
-  localparam int QUEUE_FREE_DELAY = 4;
+  localparam int QUEUE_FREE_DELAY = 3;
   localparam int EGRESS_WORDS = 8;
   localparam int USER_W = OUT_USER_W - 2;
 
@@ -405,8 +405,9 @@ module hrw_lane_edit import hrw_pkg::*; (
   //
   // The positions shift towards the head a cycle after the planner pops, and the planner sits out
   // that cycle, so its next two edits come straight from flops. The texts stay where they were
-  // written and are read by the data stage; a text is overwritten only four cycles after the last
-  // step that uses it has been issued.
+  // written and are read by the crossbar's select stage four cycles after their step is issued. A
+  // place is counted free three cycles after its last step, so its next text is written at the edge
+  // that ends that read. Any later and a segment with an insertion in every word waits for room.
 
   // Each place is written on its own gated clocks.
   /* verilator lint_off MULTIDRIVEN */
