@@ -830,7 +830,7 @@ The banks are allocated once per cycle:
    port. Two responses cannot reach one port in one cycle.
 
 The port order advances every cycle and the bank order each time the port order wraps. With all four lanes on one
-bank, each lane is served at least once in four cycles, plus any table slots. The order of one port's lookups to
+bank, each lane is served at least once in four cycles, plus any table slots. The order of one lane's lookups to
 one bank is kept, and lookups to different banks return by tag in any order.
 
 A lookup is uncontended when it reaches the buffer head as it arrives, its bank queue is empty, neither another
@@ -916,7 +916,9 @@ At ``RULE_LOOKUPS`` 2 there are eight bank pairs and two request and response se
 ``field ID[2:0] XOR flow class[2:0]``, the row stays {flow class, field ID[5:2]} (so each bank uses 128 of its 256
 rule rows), and each bank has 64 string rows. Each port set has a separate buffer, ready and bank queues and takes at
 most one grant per cycle. A response returns on the set its request was issued on, and the lane's two sets share
-its tags. The lane still issues at most one lookup per cycle at this value.
+its tags. The lane still issues at most one lookup per cycle at this value. It sends every lookup to one bank on
+the same set (set 0 for even banks, set 1 for odd), because the partition serves the sets independently and a
+lookup on the other set could overtake an earlier one to the same bank and see an older rule.
 
 The first synthesis estimate of the rule partition is 12,410 cells (3,306 flops) at the build value, against the
 20,000 planned, and 32,584 cells at 2.

@@ -183,17 +183,25 @@ module hrw_lane_fetch import hrw_pkg::*; (
   logic [RL-1:0] port_choice;
   logic port_free;
 
-  always_comb begin
-    port_choice = '0;
-    for (int p = RL - 1; p >= 0; p--) begin
-      if (ready_seen[p]) begin
-        port_choice = '0;
-        port_choice[p] = 1'b1;
-      end
-    end
-  end
+  if (RL == 1) begin : g_one_port
+    assign port_choice = 1'b1;
+    assign port_free = ready_seen[0];
+  end else begin : g_bank_ports
+    // Every lookup to one bank goes out on the same port set, picked by the low bits of the bank. The
+    // rule partition serves the sets independently, so two sets would let a later lookup to a bank
+    // overtake an earlier one and see an older rule.
+    localparam int PORT_W = $clog2(RL);
+    logic [PORT_W-1:0] head_port;
 
-  assign port_free = |ready_seen;
+    assign head_port = head_key[PORT_W-1:0] ^ head_key[FIELD_W +: PORT_W];
+
+    always_comb begin
+      port_choice = '0;
+      port_choice[head_port] = 1'b1;
+    end
+
+    assign port_free = ready_seen[head_port];
+  end
 
   // result buffer
   logic [3:0] ring_count;
