@@ -66,10 +66,10 @@ model-check:
 
 # Bench runs beyond the twelve that the sign-off command takes: the event 0 run of design review DR-21,
 # counter_wrap, which starts the event counters near the carry into bit 20 by writing the RTL's own registers
-# (HRW_COUNTER_PRELOAD), so it runs on the RTL only, and the throughput run of dense edits. The target passes only
-# when every run passes.
+# (HRW_COUNTER_PRELOAD), so it runs on the RTL only, and the two throughput runs of dense edits and of four busy
+# lanes. The target passes only when every run passes.
 BENCH_EXTRA_DIR = $(BUILD_DIR)/bench_extra
-BENCH_EXTRA_RUNS = egress_events counter_wrap dense_edits
+BENCH_EXTRA_RUNS = egress_events counter_wrap dense_edits four_lanes
 .PHONY: bench-extra
 bench-extra:
 	@mkdir -p $(BENCH_EXTRA_DIR)
