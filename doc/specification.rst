@@ -34,25 +34,28 @@ The block is built in ASAP7 with a 1.0 GHz core clock. It has three levels.
      - 34,527 of its own
      - none
 
-That is 182,425 placed cells and 20 SRAMs, as planned in `Size`_. The lane is hardened once and placed four
-times. The partitions take no parameter overrides, so all sizes live in the package ``hrw_pkg``. The ports and
-registers are given in the Serifos-HRW interface document, and this document refers to it for the bit layouts.
+That is 182,425 placed cells and 20 SRAMs, as planned in `Size`_, against the statement of work's figure of
+about 114,000 cells. The lane is hardened once and placed four times. The partitions take no parameter overrides,
+so all sizes live in the package ``hrw_pkg``. The ports and registers are given in the Serifos-HRW interface
+document, and this document refers to it for the bit layouts.
 
 
 Size
 ====
 
-The statement of work estimated 21,000 cells for a lane, 20,000 for the rule partition and 10,000 for the top's
-own logic, about 114,000 placed cells in all. ``RULE_LOOKUPS`` 1 remains the value nearest that estimate. The
-frozen RTL (commit 9f9481c) synthesizes at that value to 164,126 cells, so the estimate cannot be met without
-taking out function. The plan therefore counts each level from its units and adds what placement adds.
+The statement of work sets the block at about 114,000 placed cells, and estimates 21,000 for a lane, 20,000 for
+the rule partition and 10,000 for the top's own logic. That figure is the target, and the block misses it.
+``RULE_LOOKUPS`` 1 remains the value nearest it, and the frozen RTL (commit 9f9481c) synthesizes at that value to
+164,126 cells, so the figure cannot be met without taking out function. We therefore plan each level from its
+units and add what placement adds. The RTL reached this plan, and the miss against the statement of work is listed
+among the open items.
 
 .. list-table::
    :header-rows: 1
    :widths: 20 14 16 12 18 20
 
    * - Level
-     - Statement
+     - Statement of work
      - Synthesized cells
      - Flops
      - Added at placement
@@ -130,16 +133,17 @@ and adds the repair of timing-driven placement:
      - 18,346
      - 58,643
 
-The plan holds to within 1% of each level's placed count, which is 330 cells for a lane, 160 for the rule
+Run closure-4 (commit 4cd1aa8) placed 33,049 cells in each lane, 15,768 in the rule partition and 34,614 at the
+top, 182,578 in all. Each level is within 1% of its plan, which is 330 cells for a lane, 160 for the rule
 partition, 350 for the top and 1,820 for the block. Synthesis writes the same netlist for the same RTL and the
 port buffers follow from the ports, so only the placement repair varies. The largest change seen in it was 103
 cells (0.7%), when the rule partition's RAMs were rearranged on the same netlist (rules-place-2 to
 rules-place-3). A change to the RTL or the floorplan that moves a level by more than 1% sets the plan again.
 
-The cells after routing are a measurement, not part of the plan. Most of the growth is hold buffers, and most of
-those are on scan shift paths, which are stitched by location before the clock tree is built. The scan order
-trial (run scan-order-1) took the three levels to 37,144, 18,015 and 54,687 cells after routing, so these counts
-will move with the next layout pass.
+The cells after routing are a measurement, not part of the plan. In run size-1 most of the growth was hold
+buffers on scan shift paths, which were stitched by location before the clock tree was built. The flow now
+reorders the chains after the tree, and the release layouts (run release-5) hold 37,031 cells in each lane,
+17,383 in the rule partition and 51,477 at the top, 216,984 in all.
 
 Many cells in every unit are inverters behind flops. The kit's LVT flop (``DFFHQNx1``) has only an inverted
 output, and synthesis keeps each register with its source polarity so that sign-off and the equivalence check can
@@ -919,7 +923,7 @@ most one grant per cycle. A response returns on the set its request was issued o
 its tags. The lane still issues at most one lookup per cycle at this value.
 
 The first synthesis estimate of the rule partition is 12,410 cells (3,306 flops) at the build value, against the
-20,000 planned, and 32,584 cells at 2.
+20,000 that the statement of work estimates, and 32,584 cells at 2.
 
 
 Top

@@ -108,16 +108,18 @@ and routing repair will add to these.
      - rules-place-2
 
 The block then holds 4 x 32,988 + 15,627 + the top's own cells, about 183,000 at the first placement, against the
-specification's estimate of 114,000. The lane is the main difference: it has 12,400 flops against the plan's
+statement of work's figure of about 114,000. The lane is the main difference: it has 12,400 flops against the
 estimate of 8,300, mostly the result buffer (12 entries of 320 bits), the two four-entry receive buffers and the
 edit pipeline's two-word window and eight-word egress buffer. The value 1 stays, since 2 adds about 26,000
-synthesized cells and eight RAMs. The miss against 114,000 is open and listed in the README.
+synthesized cells and eight RAMs. The miss against 114,000 is open, in ``signoff/pending`` (row ``placed_cells``)
+and in the README's targets.
 
 Plan from the frozen RTL
 ========================
 
-The statement of work's estimate could not be met without taking out function, so the specification's plan is now
-counted from the units of the frozen RTL (section Size). Two runs give its figures.
+The statement of work's figure cannot be met without taking out function, so the specification's section Size
+counts a plan from the units of the frozen RTL. The target stays the statement of work's. Two runs give the plan's
+figures.
 
 Run syn-units-1 is ``make THREADS=3 synth-units-LEVEL`` on a clean checkout of commit 71d9505. Each level is built
 as in ``make synth-LEVEL`` and its cells are then grouped into the RTL's modules, so the totals equal the flat
@@ -199,9 +201,10 @@ Release-1 did not write its placed counts, so size-1's stand for them. ``make ce
      - 58,643
 
 The top places at 34,527 cells on the frozen RTL. The figure of 34,559 used until now was top-place-3 on e840cd4,
-before the egress fix, so the block's placed count is 182,425 rather than 182,457. With the plan set from these
-counts and a tolerance of 1% per level, the placed count is met and its row in ``signoff/pending`` is closed.
-The count after routing is not planned, and the utilization miss that it causes stays open.
+before the egress fix, so size-1's block count is 182,425 rather than 182,457. The plan is set from these counts
+with a tolerance of 1% per level, and the release layouts keep to it with 182,578 placed cells (run closure-4),
+which is the open miss against 114,000 above. The count after routing is not planned, and the utilization miss
+that it causes stays open too.
 
 Not run on size-1: the sign-off command (other than its size and design checks on each level, which pass),
 equivalence, the scan flush and flat timing. The statement of work gives no split by unit, so the specification's
