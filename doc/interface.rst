@@ -30,7 +30,8 @@ Clocks, resets and test ports
    * - ``hclk``
      - in
      - 1
-     - AHB-Lite clock, 2.5 ns, asynchronous to ``core_clk``.
+     - AHB-Lite clock, 2.5 ns, asynchronous to ``core_clk``. It may stop between AHB accesses, and traffic goes
+       on. Both clocks run while either reset is held.
    * - ``core_rst_n``
      - in
      - 1
@@ -157,7 +158,8 @@ The parser must keep to these rules:
 * The descriptors of a message are in ascending offset order and do not overlap.
 * A message without fields carries one null descriptor: first 1, last 1, length 0. Each message therefore has
   exactly one first-marked and one last-marked descriptor.
-* A stream starts a message only after the other stream of the port has started the previous message.
+* A stream starts a message only after the other stream of the port has started the previous message, that is,
+  after the block has taken its first item.
 * Each stream is offered without waiting for a transfer on the other. The block takes at most two items of a
   message on one stream before it has taken the first item of that message on the other.
 
@@ -368,7 +370,7 @@ Registers
      - TBL_RD0 to TBL_RD7
      - RO
      - Read data of the last operation 3 or 4 that ended OK, TBL_RD0 holding bits [31:0]. An operation 3 fills
-       TBL_RD0 and TBL_RD1.
+       TBL_RD0 and TBL_RD1 and sets TBL_RD2 to TBL_RD7 to 0.
    * - 0x100 + 8p + 4h
      - STEER p, half h
      - RW
@@ -446,7 +448,8 @@ operation code to TBL_CMD.
      - Clears the valid bit of all rules and frees all string rows. Takes 256 core cycles, during which
        STATUS[0] is 0.
 
-Ops 6 and 7 are not defined and end with ERROR. The bank of a key is field ID[1:0] XOR flow class[1:0].
+Ops 6 and 7 are not defined, end with ERROR and change nothing. The bank of a key is field ID[1:0] XOR flow
+class[1:0], and field ID[2:0] XOR flow class[2:0] over eight banks at ``RULE_LOOKUPS`` 2.
 
 .. list-table:: TBL_STATUS[1:0]
    :header-rows: 1
@@ -592,9 +595,9 @@ Resets seen at the ports
      - All stream ports drop their ready and valid. Messages in flight are lost. Rules are cleared (256 cycles
        after release), steering tables return to own lane, pending steering updates are dropped, and counters
        return to 0.
-     - STATUS[0] falls within three ``hclk`` cycles of the core's synchronized reset and rises when the tables
-       are cleared. Table commands, steering accesses and counter reads end with ERROR in that time. Staging
-       registers, TBL_STATUS and TBL_RD keep their values.
+     - STATUS[0] falls within three ``hclk`` cycles of the core's synchronized reset and rises within three
+       ``hclk`` cycles after the tables are cleared. Table commands, steering accesses and counter reads end with
+       ERROR in that time. Staging registers, TBL_STATUS and TBL_RD keep their values.
    * - ``hresetn`` alone
      - The AHB slave leaves reset on the fourth rising ``hclk`` edge after release and ignores any address phase
        sampled up to that edge, with ``ahb_hreadyout`` high and OKAY. Staging registers, TBL_STATUS and TBL_RD

@@ -700,7 +700,7 @@ still take a whole step.
 We size against the following workload, which the workload run of the testbench follows:
 
 * headers of 100 to 1,500 bytes, long and short ones mixed, sent back to back,
-* 8 to 20 fields of 20 to 80 bytes, including runs of 30-byte fields,
+* 8 to 20 fields, as many as fit, of 20 to 80 bytes, including runs of 30-byte fields,
 * one or two edits per message, mostly inserted lines and replacement values of up to 32 bytes.
 
 A message of ``B`` bytes has ``W = ceil(B/32)`` words. An edit of a field of 20 to 80 bytes ends in a word of its
@@ -778,7 +778,7 @@ rates:
 A stream made only of short headers therefore does not reach line rate. Back-to-back headers of one to four words
 take about 8.5 to 9 cycles each, and the short-message run checks that each lane takes at least one such message in
 10 cycles. On the mixed workload the long messages carry the rate. A 100-byte and a 1,500-byte message with two
-edits each take about 9 + 50 = 59 cycles for 1,600 bytes, or 217 Gb/s. A simulation of the edit alone on 300 to
+edits each, sent back to back on one lane, run at MEASURED_PAIR_RATE. A simulation of the edit alone on 300 to
 1,500-byte headers with one or two inserts or replacements gave 0.92 input words per cycle, or 232 Gb/s.
 
 The worst cases for the edit are dense edits. With an edit ending in every word (fields of about 32 bytes, each one
@@ -1403,10 +1403,21 @@ The paths that we expect to bind are the rotation and offset loop, the prefix su
 through the 4:1 bank select to the response register, and the flop-to-flop hops between partitions. The RAM's
 clock-to-output is 0.218 ns in the typical view, 0.240 ns with the derate.
 
-Each fakeram input needs 50 ps of hold at all corners. We meet most of it by clocking each RAM about 50 ps early
-against the flops that drive it, rather than by about five buffers on each of the 3,632 RAM inputs. That costs
-setup on the RAM input paths, which are short paths from a register near the pins, and gives the read path the same
-time back.
+Every input of the three fakeram macros needs 50 ps of setup and 50 ps of hold, at every slew of their Liberty
+tables and at all corners, and the derates leave these checks as they are. We meet most of the hold by clocking
+each RAM early against the flops that drive it, rather than by about five buffers on each of the 3,632 RAM inputs.
+The advance is set on a tree net (`Clock tree`_), and the RAM's own ``BUFx8`` gives back about 50 ps of it at SS,
+which is the buffer's Liberty delay into the RAM's 25 fF clock pin and a short wire at input slews of 20 to 40 ps.
+The RAM clock therefore leads the registers' mean by about 40 ps at SS. At FF the tree stages and the buffer take
+about 0.57 of their delay at SS, and the lead is about 23 ps.
+
+The lead costs setup on the RAM input paths, which keep 1,000 − 30 − 50 − 40 = 880 ps at SS for a short path from
+a register near the pins, and gives the read path the same 40 ps back. For hold, a RAM input needs its 50 ps and
+the 10 ps of hold uncertainty after the RAM's clock. At FF the lead covers about 23 ps of these 60 ps and the
+launching flop's clock-to-output (about 40 ps for ``DFFHQNx1``) the rest, with little to spare after the derates
+and the spread of the launching clocks. Hold repair therefore still pads some RAM inputs (472 buffers in the lane
+in run closure-4, 619 in the rule partition in run closure-3). These figures rest on the typical-only RAM views
+and are estimates.
 
 The base layout is repaired to about 40 ps of setup margin at 1.0 GHz. The 1.04 GHz revision (0.9615 ns) takes 38.5
 ps off each path, so a path that keeps that margin through routing meets it as it is, and the ECO limit of 4%
@@ -1530,10 +1541,12 @@ and balances the insertion delays of the partitions, taken from their timing vie
 The views are written from each partition's routed layout, so they carry its built tree (about 290 ps in the lane
 and 320 ps in the rule partition at the slow corner). The top's own registers arrive at about 700 ps.
 
-In a partition the RAM clock pins are left off the tree while it is built, and each RAM is then hung on a tree net
-that arrives about 60 ps before the registers' mean, so that part of the RAMs' 50 ps hold is met by skew. In the
-rule partition each RAM is clocked through a buffer of its own at that net's driver, since eight RAM pins and their
-wires on trunk nets delayed the registers below them by up to 80 ps.
+In a partition the RAM clock pins are left off the tree while it is built. Each RAM is then clocked through a
+``BUFx8`` of its own, placed at the driver of the ungated tree net nearest, in arrival and in distance, to 90 ps
+before the registers' mean at SS. Both partitions are built this way (``RAM_CLOCK_ADVANCE`` and
+``RAM_CLOCK_BUFFER`` in each partition's settings), and `Corners and margins`_ derives what the advance gives and
+costs. The buffer keeps the RAM's clock pin and wire off the trunk net, because RAM pins hung straight on trunk
+nets delay the registers below them (by up to 80 ps in the rule partition).
 
 ``hclk`` has a short tree of its own in the north strip. The test modes clock both domains from one tester clock,
 so ``hclk`` is delayed at its root by a chain of buffers until its registers' mean arrival meets that of the
