@@ -191,7 +191,8 @@ Egress port ``n`` carries the edited headers of lane ``n``, as AXI4-Stream.
    * - ``egr{n}_tkeep``
      - out
      - 32
-     - All ones on all words of a message but the last. On the last word, contiguous from bit 0.
+     - All ones on all words of a message but the last. On the last word, contiguous from bit 0 and not zero,
+       except in a message of 0 bytes.
    * - ``egr{n}_tlast``
      - out
      - 1

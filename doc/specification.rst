@@ -697,11 +697,13 @@ per ns, so the edit has 1/0.781 = 1.28 cycles for each input word. The 28% over 
 edits, for the idle cycle at the end of each message, and for partial last words, which carry fewer than 32 bytes but
 still take a whole step.
 
-We size against the following workload, which the workload run of the testbench follows:
+We size against the following workload, which the workload run of the testbench generates:
 
-* headers of 100 to 1,500 bytes, long and short ones mixed, sent back to back,
-* 8 to 20 fields, as many as fit, of 20 to 80 bytes, including runs of 30-byte fields,
-* one or two edits per message, mostly inserted lines and replacement values of up to 32 bytes.
+* headers of 800 to 1,500 and of 100 to 300 bytes in turn, sent back to back,
+* a request or status line of 20 to 60 bytes, then as many fields of 20 to 80 bytes as fit, including runs of three
+  to six fields of 26 to 34 bytes,
+* one or two edits per message, each a replacement value of up to 32 bytes or an inserted line before or after a
+  field.
 
 A message of ``B`` bytes has ``W = ceil(B/32)`` words. An edit of a field of 20 to 80 bytes ends in a word of its
 own, so the step rules give ``W + E + 1`` cycles, and the lane keeps line rate when this is no more than
