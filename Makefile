@@ -64,11 +64,12 @@ model-check:
 	$(MODEL_CHECK_DIR)/obj/Vhrw_model_check | tee $(MODEL_CHECK_DIR)/run.log
 	grep -Eq "^[0-9]+ passed, 0 failed" $(MODEL_CHECK_DIR)/run.log
 
-# Bench runs beyond the twelve that the sign-off command takes: the event 0 run of design review DR-21, and
+# Bench runs beyond the twelve that the sign-off command takes: the event 0 run of design review DR-21,
 # counter_wrap, which starts the event counters near the carry into bit 20 by writing the RTL's own registers
-# (HRW_COUNTER_PRELOAD), so it runs on the RTL only. The target passes only when every run passes.
+# (HRW_COUNTER_PRELOAD), so it runs on the RTL only, and framing, deleted fields after a full last word.
+# The target passes only when every run passes.
 BENCH_EXTRA_DIR = $(BUILD_DIR)/bench_extra
-BENCH_EXTRA_RUNS = egress_events counter_wrap
+BENCH_EXTRA_RUNS = egress_events counter_wrap framing
 .PHONY: bench-extra
 bench-extra:
 	@mkdir -p $(BENCH_EXTRA_DIR)
