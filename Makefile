@@ -66,10 +66,10 @@ model-check:
 
 # Bench runs beyond the twelve that the sign-off command takes: the event 0 run of design review DR-21,
 # counter_wrap, which starts the event counters near the carry into bit 20 by writing the RTL's own registers
-# (HRW_COUNTER_PRELOAD), so it runs on the RTL only, and framing, deleted fields after a full last word.
-# The target passes only when every run passes.
+# (HRW_COUNTER_PRELOAD), so it runs on the RTL only, framing, deleted fields after a full last word, and
+# lookup_order, a rule rewritten while the lanes look it up. The target passes only when every run passes.
 BENCH_EXTRA_DIR = $(BUILD_DIR)/bench_extra
-BENCH_EXTRA_RUNS = egress_events counter_wrap framing
+BENCH_EXTRA_RUNS = egress_events counter_wrap framing lookup_order
 .PHONY: bench-extra
 bench-extra:
 	@mkdir -p $(BENCH_EXTRA_DIR)
@@ -92,6 +92,29 @@ lint-rl2:
 	grep -q 'RULE_LOOKUPS = 2;' $(RL2_LINT_DIR)/hrw_pkg.sv
 	verilator --lint-only -Wno-fatal -Wno-lint -Wno-style --top-module hrw_top \
 	    $(RL2_LINT_DIR)/hrw_pkg.sv $(filter-out $(RTL_PACKAGE),$(RTL_FILES)) $(MODEL_FILES)
+
+# The bench on the design elaborated with two rule lookups per lane, from a copy of the package made as for
+# lint-rl2. lookup_order checks the order of one lane's lookups to one bank, which has two request sets to keep
+# in step at this value. The other runs load string rules in banks that the bench and the reference model
+# count as four, so only framing, whose rule has no string, runs here beside it. The target passes only when
+# every run passes.
+BENCH_RL2_DIR = $(BUILD_DIR)/bench_rl2
+BENCH_RL2_RUNS = "lookup_order +seed=1" "lookup_order +seed=2" "lookup_order +seed=3" framing
+.PHONY: bench-rl2
+bench-rl2:
+	@mkdir -p $(BENCH_RL2_DIR)
+	sed 's/RULE_LOOKUPS = 1;/RULE_LOOKUPS = 2;/' $(RTL_PACKAGE) > $(BENCH_RL2_DIR)/hrw_pkg.sv
+	grep -q 'RULE_LOOKUPS = 2;' $(BENCH_RL2_DIR)/hrw_pkg.sv
+	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -j $(THREADS) --Mdir $(BENCH_RL2_DIR)/obj \
+	    --top-module hrw_tb -o bench -Itb $(BENCH_RL2_DIR)/hrw_pkg.sv $(filter-out $(RTL_PACKAGE),$(RTL_FILES)) $(MODEL_FILES) \
+	    model/hrw_model_pkg.sv tb/hrw_axis_check.sv tb/hrw_ahb_check.sv tb/hrw_tb.sv > $(BENCH_RL2_DIR)/build.log 2>&1
+	@failed=0; for run in $(BENCH_RL2_RUNS); do \
+	  name=$$(echo $$run | tr -c 'a-z0-9\n' '_'); \
+	  $(BENCH_RL2_DIR)/obj/bench +test=$$run +period_ns=1.0 +verilator+error+limit+100 > $(BENCH_RL2_DIR)/$$name.log 2>&1; \
+	  if [ "$$(grep -E '^BENCH (PASS|FAIL)' $(BENCH_RL2_DIR)/$$name.log | tail -1)" = "BENCH PASS" ]; then \
+	    echo "pass +test=$$run"; else echo "FAIL +test=$$run (see $(BENCH_RL2_DIR)/$$name.log)"; \
+	    grep '^BENCH FAIL' $(BENCH_RL2_DIR)/$$name.log | head -5 | sed 's/^/  /'; failed=1; fi; \
+	done; exit $$failed
 
 # Every level to GDS, the sign-off command on each and the project's own checks, ending in one summary line
 .PHONY: signoff

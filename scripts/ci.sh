@@ -3,9 +3,10 @@
 #
 # After the quick checks, two groups run side by side, since neither reads what the other writes:
 # the simulation group (the sign-off command's bench, coverage and mutants checks of the top and the
-# lane, the four-state runs and the extra bench runs) and the implementation group (reset check,
-# synthesis, the lane's placement and its checks, the early sign-off checks, then the rule
-# partition's bench checks). Each step still runs whole and is counted on its own.
+# lane, the four-state runs, the extra bench runs and the bench at two lookups per lane) and the
+# implementation group (reset check, synthesis, the lane's placement and its checks, the early
+# sign-off checks, then the rule partition's bench checks). Each step still runs whole and is counted
+# on its own.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -48,7 +49,7 @@ bench_level() {
 
 # Every step's name, in the order of the summary; a step that leaves no status fails.
 order=(lock model lint lint_two_lookups bench_hrw_top bench_hrw_lane bench_hrw_rules bench_four_state bench_extra
-  reset_unknown reset_unknown_case synth_rules synth_top flow_lane physical_checks_case eco_count_case
+  bench_two_lookups reset_unknown reset_unknown_case synth_rules synth_top flow_lane physical_checks_case eco_count_case
   early_lane early_rules early_top)
 
 # Locked limits
@@ -62,13 +63,15 @@ step lint make lint-hrw_top
 step lint_two_lookups make lint-rl2
 
 # Simulation group: design rules, bench, coverage and mutants at every level (coverage since the RTL
-# freeze), the same runs in four-state simulation, and the bench runs beyond the sign-off command's list
+# freeze), the same runs in four-state simulation, the bench runs beyond the sign-off command's list, and
+# the lookup order at two lookups per lane
 (
   for level in hrw_top hrw_lane; do
     bench_level "$level"
   done
   step bench_four_state make bench-four-state
   step bench_extra make bench-extra
+  step bench_two_lookups make bench-rl2
 ) &
 simulation=$!
 
