@@ -1585,6 +1585,13 @@ runs are selected by plusargs:
    * - ``+test=egress_events``
      - event 0 read while messages wait behind a stalled egress port (Serifos-HRW design review, DR-21). The sign-off
        command's list of twelve runs is full, so ``make bench-extra`` runs it, in CI.
+   * - ``+test=framing``
+     - two and three deleted fields after an exactly full last word, beside single deletions, kept last fields and
+       messages edited to 0 bytes, with TREADY high and then at random. ``make bench-extra`` runs it.
+   * - ``+test=lookup_order``
+     - a rule rewritten again and again while every lane looks it up, where no field may show an older version of
+       the rule than a field issued before it on its lane. ``make bench-extra`` runs it, and ``make bench-rl2`` at
+       ``RULE_LOOKUPS`` 2 with seeds 1 to 3.
 
 ``FIGURE lane_gbps`` is the least of the four lanes' accepted ingress rate over the measurement window, in Gb/s,
 computed from the clock period of the run. The limit is 200.
