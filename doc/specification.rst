@@ -1613,6 +1613,15 @@ runs are selected by plusargs:
      - a rule rewritten again and again while every lane looks it up, where no field may show an older version of
        the rule than a field issued before it on its lane. ``make bench-extra`` runs it, and ``make bench-rl2`` at
        ``RULE_LOOKUPS`` 2 with seeds 1 to 3.
+   * - ``+test=dense_edits``
+     - 47-word headers of 32-byte fields with an edit in every word (replacements, inserted lines of 32 and 8 bytes,
+       replacements and deletions in turn, deletions), which must take the step rules' ``W + E + 1`` cycles within
+       half a cycle, and 40-byte fields each followed by an inserted line, at most 1.82 cycles a word. ``make
+       bench-extra`` runs it.
+   * - ``+test=four_lanes``
+     - 300-byte headers with one edit (seven fields) and with two (eight fields), every port sending, where every
+       lane must keep the Throughput table's rate, then the same on one lane, and 100 and 1,500-byte headers in turn
+       with two edits each, whose rates are printed. ``make bench-extra`` runs it.
 
 ``FIGURE lane_gbps`` is the least of the four lanes' accepted ingress rate over the measurement window, in Gb/s,
 computed from the clock period of the run. The limit is 200.
