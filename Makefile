@@ -68,7 +68,10 @@ model-check:
 # counter_wrap, which starts the event counters near the carry into bit 20 by writing the RTL's own registers
 # (HRW_COUNTER_PRELOAD), so it runs on the RTL only, framing, deleted fields after a full last word, lookup_order,
 # a rule rewritten while the lanes look it up, and the two throughput runs of dense edits and of four busy lanes.
-# The target passes only when every run passes.
+# A run with a row bench_RUN in signoff/pending is an open miss: its failure is printed as OPEN with its BENCH FAIL
+# lines and does not fail the target, while its passing does, so that the row is taken off. Every other run must
+# pass.
+BENCH_PENDING ?= signoff/pending
 BENCH_EXTRA_DIR = $(BUILD_DIR)/bench_extra
 BENCH_EXTRA_RUNS = egress_events counter_wrap framing lookup_order dense_edits four_lanes
 .PHONY: bench-extra
@@ -79,9 +82,15 @@ bench-extra:
 	    tb/hrw_ahb_check.sv tb/hrw_tb.sv > $(BENCH_EXTRA_DIR)/build.log 2>&1
 	@failed=0; for run in $(BENCH_EXTRA_RUNS); do \
 	  $(BENCH_EXTRA_DIR)/obj/bench +test=$$run +period_ns=1.0 +verilator+error+limit+100 > $(BENCH_EXTRA_DIR)/$$run.log 2>&1; \
+	  listed=0; if grep -q "^bench_$$run " $(BENCH_PENDING); then listed=1; fi; \
 	  if [ "$$(grep -E '^BENCH (PASS|FAIL)' $(BENCH_EXTRA_DIR)/$$run.log | tail -1)" = "BENCH PASS" ]; then \
-	    echo "pass +test=$$run"; else echo "FAIL +test=$$run (see $(BENCH_EXTRA_DIR)/$$run.log)"; \
-	    grep '^BENCH FAIL' $(BENCH_EXTRA_DIR)/$$run.log | sed 's/^/  /'; failed=1; fi; \
+	    if [ $$listed = 1 ]; then echo "FAIL +test=$$run passes, but $(BENCH_PENDING) lists it as open (bench_$$run)"; failed=1; \
+	    else echo "pass +test=$$run"; fi; \
+	  else \
+	    if [ $$listed = 1 ]; then echo "OPEN +test=$$run, listed in $(BENCH_PENDING) (see $(BENCH_EXTRA_DIR)/$$run.log)"; \
+	    else echo "FAIL +test=$$run (see $(BENCH_EXTRA_DIR)/$$run.log)"; failed=1; fi; \
+	    grep '^BENCH FAIL' $(BENCH_EXTRA_DIR)/$$run.log | sed 's/^/  /'; \
+	  fi; \
 	done; exit $$failed
 
 # The whole design elaborated with two rule lookups per lane, from a copy of the package

@@ -115,6 +115,11 @@ if [ -n "$extra" ]; then
 fi
 failed=${#failures[@]}
 echo
+open_runs=$(grep -h "^OPEN " build/ci/*.log 2>/dev/null)
+if [ -n "$open_runs" ]; then
+  echo "open misses, each with its row in signoff/pending:"
+  echo "$open_runs" | sed 's/^/  /'
+fi
 if [ "$failed" -gt 0 ]; then
   echo "failed steps: ${failures[*]}"
 fi
