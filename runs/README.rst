@@ -907,3 +907,51 @@ the named commit, with ``ECO_BASE`` set to copies of the base layouts that commi
      -
      - 137,923
      - release
+   * - trial-6
+     - 8f7a264
+     - all
+     - ``make final-LEVEL`` on the working tree with the three RTL repairs, before release-6: lane setup +61.0 ps, hold +10.7 ps, utilization 49.35%; top +58.9 ps, +6.5 ps
+     - +58.9
+     - 0
+     - +6.5
+     -
+     -
+     -
+     -
+     - throughput
+   * - four-lane-1
+     - 99e8c21
+     - lane, rules
+     - a copy of the testbench with monitors on the fetch, planner and request side, and three attempts at four-lane throughput; none kept
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - throughput
+   * - bench-6
+     - 0ec4b2d
+     - all
+     - ``make bench-extra`` on release-6's checkout: framing, lookup_order, dense_edits pass; four_lanes open (184.6 and 168.7 Gb/s least lane)
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - throughput
+   * - mut-delay-2
+     - 0ec4b2d
+     - lane
+     - dense_edits on a copy of the RTL with the edit queue's free delay at 2: fails on wrong bytes in the replaced-and-deleted case
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - throughput
