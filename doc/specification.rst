@@ -1421,20 +1421,20 @@ through the 4:1 bank select to the response register, and the flop-to-flop hops 
 clock-to-output is 0.218 ns in the typical view, 0.240 ns with the derate.
 
 Every input of the three fakeram macros needs 50 ps of setup and 50 ps of hold, at every slew of their Liberty
-tables and at all corners, and the derates leave these checks as they are. We meet most of the hold by clocking
+tables and at all corners, and the derates leave these checks as they are. We meet part of the hold by clocking
 each RAM early against the flops that drive it, rather than by about five buffers on each of the 3,632 RAM inputs.
-The advance is set on a tree net (`Clock tree`_), and the RAM's own ``BUFx8`` gives back about 50 ps of it at SS,
-which is the buffer's Liberty delay into the RAM's 25 fF clock pin and a short wire at input slews of 20 to 40 ps.
-The RAM clock therefore leads the registers' mean by about 40 ps at SS. At FF the tree stages and the buffer take
-about 0.57 of their delay at SS, and the lead is about 23 ps.
+Each RAM hangs on the tree net nearest, in arrival and in distance, to 90 ps before the registers' mean at SS,
+through a ``BUFx8`` of its own (`Clock tree`_). The buffer's delay and the choice of net give much of the 90 ps
+back. As built (run trial-6, functional constraints, clocks propagated on the layouts' own parasitics), the lane's
+three RAM clocks lead the mean of its register clock pins by 19 to 35 ps at SS and by -1 to 20 ps at FF. The rule
+partition's eight lead by up to 45 ps at SS and 29 ps at FF, except bank 3's pair, which arrives 48 to 57 ps after
+the mean at both corners.
 
-The lead costs setup on the RAM input paths, which keep 1,000 − 30 − 50 − 40 = 880 ps at SS for a short path from
-a register near the pins, and gives the read path the same 40 ps back. For hold, a RAM input needs its 50 ps and
-the 10 ps of hold uncertainty after the RAM's clock. At FF the lead covers about 23 ps of these 60 ps and the
-launching flop's clock-to-output (about 40 ps for ``DFFHQNx1``) the rest, with little to spare after the derates
-and the spread of the launching clocks. Hold repair therefore still pads some RAM inputs (472 buffers in the lane
-in run closure-4, 619 in the rule partition in run closure-3). These figures rest on the typical-only RAM views
-and are estimates.
+A lead costs the same amount of setup on the RAM input paths, which are short paths from a register near the pins,
+and gives it back to the read paths. A late RAM clock does the reverse. For hold, a RAM input needs its 50 ps and
+the 10 ps of hold uncertainty after the RAM's clock. A lead of at most 29 ps at FF covers at most half of that, and
+the launching flop's clock-to-output and the hold repair cover the rest. In trial-6 the lane carries 591 hold
+buffers on 487 of its 570 RAM input pins.
 
 The base layout is repaired to about 40 ps of setup margin at 1.0 GHz. The 1.04 GHz revision (0.9615 ns) takes 38.5
 ps off each path, so a path that keeps that margin through routing meets it as it is, and the ECO limit of 4%

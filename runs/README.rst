@@ -955,3 +955,15 @@ the named commit, with ``ECO_BASE`` set to copies of the base layouts that commi
      -
      -
      - throughput
+   * - ram-clock-1
+     - 8f7a264
+     - lane, rules
+     - clock arrivals at the RAM clock pins against the mean of the register clock pins on trial-6's layouts (functional constraints, propagated clocks, the layouts' parasitics), SS and FF: lane leads 19 to 35 ps at SS and -1 to 20 ps at FF; rule partition up to 45 and 29 ps, bank 3's pair 48 to 57 ps late
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - specification, Corners and margins
