@@ -1628,7 +1628,7 @@ runs are selected by plusargs:
        ``RULE_LOOKUPS`` 2 with seeds 1 to 3.
    * - ``+test=dense_edits``
      - 47-word headers of 32-byte fields with an edit in every word (replacements, inserted lines of 32 and 8 bytes,
-       replacements and deletions in turn, deletions), which must take the step rules' ``W + E + 1`` cycles within
+       the two lines in turn, replacements and deletions in turn, deletions), which must take the step rules' ``W + E + 1`` cycles within
        half a cycle, and 40-byte fields each followed by an inserted line, at most 1.82 cycles a word. ``make
        bench-extra`` runs it.
    * - ``+test=four_lanes``

@@ -53,8 +53,9 @@ it then.
 The c593418 column is the same bench on the RTL before the change. Every output of the run is compared with the
 reference model. With the place freed after two cycles instead (run mut-delay-2, a copy of 0ec4b2d's RTL), the
 replaced-and-deleted case fails on wrong bytes, where the next edit's text overwrites one still to be read. The
-three cases with one rule for every field pass there in 93 cycles, because the text written over is the same, so
-only the mixed case guards the free delay.
+three cases with one rule for every field pass there in 93 cycles, because the text written over is the same.
+Commit e60b497 therefore adds a case of 32 and 8-byte lines in turn, which takes 95.0 cycles on the repaired RTL
+and fails on the same copy with wrong inserted bytes (mut-delay-2, second run).
 
 Four busy lanes
 ===============
