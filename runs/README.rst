@@ -967,3 +967,15 @@ the named commit, with ``ECO_BASE`` set to copies of the base layouts that commi
      -
      -
      - specification, Corners and margins
+   * - bench-rl2-6
+     - 0ec4b2d
+     - all
+     - ``make bench-rl2`` on release-6's checkout: lookup_order seeds 1 to 3 and framing pass at ``RULE_LOOKUPS`` 2
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - repairs
