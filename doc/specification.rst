@@ -21,7 +21,7 @@ The block is built in ASAP7 with a 1.0 GHz core clock. It has three levels.
    * - lane partition
      - ``hrw_lane``
      - ``u_lane0`` to ``u_lane3``
-     - 33,042 each
+     - 33,424 each
      - two ``fakeram7_64x256`` (message bytes), one ``fakeram7_256x32`` (descriptors)
    * - rule partition
      - ``hrw_rules``
@@ -34,7 +34,7 @@ The block is built in ASAP7 with a 1.0 GHz core clock. It has three levels.
      - 34,527 of its own
      - none
 
-That is 182,425 placed cells and 20 SRAMs, as planned in `Size`_, against the statement of work's figure of
+That is 183,953 placed cells and 20 SRAMs, as planned in `Size`_, against the statement of work's figure of
 about 114,000 cells. The lane is hardened once and placed four times. The partitions take no parameter overrides,
 so all sizes live in the package ``hrw_pkg``. The ports and registers are given in the Serifos-HRW interface
 document, and this document refers to it for the bit layouts.
@@ -62,10 +62,10 @@ among the open items.
      - Planned placed cells
    * - ``hrw_lane``
      - 21,000
-     - 30,629
-     - 12,439
-     - 2,413
-     - 33,042 each
+     - 31,026
+     - 12,438
+     - 2,398
+     - 33,424 each
    * - ``hrw_rules``
      - 20,000
      - 12,194
@@ -80,13 +80,16 @@ among the open items.
      - 34,527
    * - block
      - about 114,000
-     - 164,126
-     - 63,198
-     - 18,299
-     - 182,425
+     - 165,714
+     - 63,194
+     - 18,239
+     - 183,953
 
-The synthesized counts are from ``make synth-units-LEVEL`` on commit 71d9505 (run syn-units-1), which splits
-each level's synthesis by unit with the same totals as ``make synth-LEVEL``. What placement adds is measured, not
+The synthesized counts of the rule partition and the top are from ``make synth-units-LEVEL`` on commit 71d9505
+(run syn-units-1), which splits each level's synthesis by unit with the same totals as ``make synth-LEVEL``. The
+lane's are from its synthesis and placement in release-6 (commit 0ec4b2d), because the repairs of release 1.1 (the
+crossbar's hold through empty steps and the edit queue's free delay) added 397 cells to its synthesis and moved its
+placed count by more than 1%, which sets its plan again. What placement adds is measured, not
 estimated. It is taken from run size-1, a rebuild of every level from the frozen RTL and the release flow (commit
 71d9505), counted with ``make cell-kinds-LEVEL``. Size-1 ends with the same cell counts and timing as the release
 run (release-1) at every level. Placement puts a buffer on each port bit in use, except the clock and test ports,
@@ -133,17 +136,17 @@ and adds the repair of timing-driven placement:
      - 18,346
      - 58,643
 
-Run closure-4 (commit 4cd1aa8) placed 33,049 cells in each lane, 15,768 in the rule partition and 34,614 at the
-top, 182,578 in all. Each level is within 1% of its plan, which is 330 cells for a lane, 160 for the rule
-partition, 350 for the top and 1,820 for the block. Synthesis writes the same netlist for the same RTL and the
+Run release-6 (commit 0ec4b2d) placed 33,424 cells in each lane, 15,768 in the rule partition and 34,580 at the
+top, 184,044 in all. Each level is within 1% of its plan, which is 330 cells for a lane, 160 for the rule
+partition, 350 for the top and 1,840 for the block. Synthesis writes the same netlist for the same RTL and the
 port buffers follow from the ports, so only the placement repair varies. The largest change seen in it was 103
 cells (0.7%), when the rule partition's RAMs were rearranged on the same netlist (rules-place-2 to
 rules-place-3). A change to the RTL or the floorplan that moves a level by more than 1% sets the plan again.
 
 The cells after routing are a measurement, not part of the plan. In run size-1 most of the growth was hold
 buffers on scan shift paths, which were stitched by location before the clock tree was built. The flow now
-reorders the chains after the tree, and the release layouts (run release-5) hold 37,031 cells in each lane,
-17,383 in the rule partition and 51,477 at the top, 216,984 in all.
+reorders the chains after the tree, and the release layouts (run release-6) hold 37,245 cells in each lane,
+17,383 in the rule partition and 52,886 at the top, 219,249 in all.
 
 Many cells in every unit are inverters behind flops. The kit's LVT flop (``DFFHQNx1``) has only an inverted
 output, and synthesis keeps each register with its source polarity so that sign-off and the equivalence check can
