@@ -20,6 +20,9 @@ export CORE_HEIGHT = 140.4
 # A margin of 2.16 um puts the core edges on both the row grid and the M4 track grid,
 # so RAMs whose pins sit on tracks can also sit flush with the core.
 export CORE_MARGIN = 2.16
+# The outline frozen with the RTL (156.924 x 144.720 um die), so that a change to the netlist
+# moves the utilization rather than the outline that the top is built around.
+export CORE_WIDTH = 152.604
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M6
 
