@@ -750,7 +750,7 @@ words with no edit, 7.1 words (about 230 bytes) with one, and 10.7 words (about 
 
 The four_lanes run of the testbench measures the two 300-byte rows (seven fields of 42 to 48 bytes, and eight of 37
 to 41). One lane alone takes 12.0 and 13.0 cycles a message, 200.0 and 184.6 Gb/s. With every port sending, the
-lanes take only 184.6 to 186.9 Gb/s with one edit and 168.7 to 172.3 Gb/s with two (run bench-6), which is an open
+lanes take only 184.6 to 186.9 Gb/s with one edit and 168.7 to 172.3 Gb/s with two (run bench-7), which is an open
 miss. A lane holds two messages, so the fields of one message must be looked up within the cycles of the message
 before it, and the path from a slot's release to the planner's first step on the next message takes 11 of the 12
 cycles of a 300-byte message with one edit. When the four lanes' lookups meet on the four banks, a lookup takes 7.7
@@ -792,7 +792,7 @@ A stream made only of short headers therefore does not reach line rate. Back-to-
 take about 8.5 to 9 cycles each, and the short-message run checks that each lane takes at least one such message in
 10 cycles. On the mixed workload the long messages carry the rate. A 100-byte and a 1,500-byte message with two
 edits each, sent in turn on one lane, take 61 cycles for 1,600 bytes, 209.8 Gb/s, and 200.2 to 205.8 Gb/s per lane
-with four lanes busy (four_lanes run, headers of 25 and 50-byte fields without a request line, run bench-6). A simulation of the edit alone on 300 to
+with four lanes busy (four_lanes run, headers of 25 and 50-byte fields without a request line, run bench-7). A simulation of the edit alone on 300 to
 1,500-byte headers with one or two inserts or replacements gave 0.92 input words per cycle, or 232 Gb/s.
 
 The worst cases for the edit are dense edits. With an edit ending in every word (fields of about 32 bytes, each one
@@ -800,7 +800,7 @@ deleted, replaced or inserted) a word takes two cycles, 0.5 words per cycle or 1
 fields of ``F`` bytes (``F`` of 32 or more) take ``1 + 32/F`` cycles per input word, 1.8 for 40-byte fields. The
 dense_edits run measures 95.0 cycles for a 47-word message with a replacement or an inserted line in every word
 (the step rules' 95), 94.1 with deletions alone, and 1.78 cycles a word for 40-byte fields each followed by an
-inserted line (run bench-6). The edit queue's four places keep up with this only because a place is free again
+inserted line (run bench-7). The edit queue's four places keep up with this only because a place is free again
 three cycles after its last step. With
 fields under 32 bytes a word can hold two insertion points and costs four cycles. Long deletions are cheap, since
 the whole words inside them are not visited.

@@ -979,3 +979,27 @@ the named commit, with ``ECO_BASE`` set to copies of the base layouts that commi
      -
      -
      - repairs
+   * - bench-7
+     - 9d5fac1
+     - all
+     - ``make bench-extra`` on release-7's checkout, with the dense_edits case of two lines in turn: the same figures as bench-6
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - throughput
+   * - bench-rl2-7
+     - 9d5fac1
+     - all
+     - ``make bench-rl2`` on release-7's checkout: lookup_order seeds 1 to 3 and framing pass
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - repairs

@@ -4,8 +4,9 @@ Repairs of release 1.1
 
 Release 1.1 mends three faults of the release 1.0 RTL (commit c593418) and lists a fourth as a miss. Each has a
 bench run that fails on the old RTL. The runs were first made on commit 99e8c21, whose RTL is c593418's, and then on
-the repaired RTL as run bench-6 (``make bench-extra``) and bench-rl2-6 (``make bench-rl2``) on the checkout of
-commit 0ec4b2d that release-6 builds. The throughput faults are described in ``runs/throughput.rst``.
+the repaired RTL as runs bench-6 and bench-7 (``make bench-extra``) and bench-rl2-6 and bench-rl2-7 (``make
+bench-rl2``) on the checkouts of commits 0ec4b2d and 9d5fac1 that release-6 and release-7 build, with the same
+results. The throughput faults are described in ``runs/throughput.rst``.
 
 .. list-table::
    :header-rows: 1
@@ -17,17 +18,17 @@ commit 0ec4b2d that release-6 builds. The throughput faults are described in ``r
    * - ``+test=framing``
      - fails: 48 mismatches and 48 protocol violations, every case with two or more deletions after a full last
        word ending in an extra word of TKEEP 0
-     - passes (bench-6, and bench-rl2-6 at ``RULE_LOOKUPS`` 2)
+     - passes (bench-7, and bench-rl2-7 at ``RULE_LOOKUPS`` 2)
    * - ``+test=lookup_order`` at ``RULE_LOOKUPS`` 2, seeds 1 to 3
      - fails: 144, 162 and 151 fields show an older version of the rule than a field issued before them on their
        lane
-     - passes (bench-rl2-6)
+     - passes (bench-rl2-7)
    * - ``+test=lookup_order`` at ``RULE_LOOKUPS`` 1
      - passes
-     - passes (bench-6)
+     - passes (bench-7)
    * - ``+test=dense_edits``
      - fails: 106.0 to 128.0 cycles a message against 95 and 116
-     - passes (bench-6)
+     - passes (bench-7)
    * - ``+test=four_lanes``
      - fails: least lane 184.6 and 168.7 Gb/s against 200 and 184.6
      - fails the same, open (``signoff/pending``, row ``bench_four_lanes``)

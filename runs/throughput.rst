@@ -3,8 +3,9 @@ Throughput
 ==========
 
 Two throughput faults were found in the RTL of release 1.0 (commit c593418), and both are measured by bench runs
-that the testbench gained for them: dense_edits and four_lanes, in ``make bench-extra``. Run bench-6 is ``make
-bench-extra`` on the clean checkout of commit 0ec4b2d that release-6 builds.
+that the testbench gained for them: dense_edits and four_lanes, in ``make bench-extra``. Runs bench-6 and bench-7 are ``make
+bench-extra`` on the clean checkouts of commits 0ec4b2d and 9d5fac1 that release-6 and release-7 build, with the same
+RTL and the same figures.
 
 Dense edits
 ===========
@@ -24,7 +25,7 @@ it then.
    * - Headers
      - Step rules
      - c593418
-     - 0ec4b2d (bench-6)
+     - 9d5fac1 (bench-7)
    * - 47 fields of 32 bytes, each replaced
      - 95
      - 109.5
@@ -60,7 +61,7 @@ and fails on the same copy with wrong inserted bytes (mut-delay-2, second run).
 Four busy lanes
 ===============
 
-.. list-table:: Least lane of four_lanes, Gb/s at 1.0 ns (bench-6)
+.. list-table:: Least lane of four_lanes, Gb/s at 1.0 ns (bench-7)
    :header-rows: 1
    :widths: 46 18 18 18
 
