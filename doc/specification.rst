@@ -87,7 +87,7 @@ among the open items.
 
 The synthesized counts of the rule partition and the top are from ``make synth-units-LEVEL`` on commit 71d9505
 (run syn-units-1), which splits each level's synthesis by unit with the same totals as ``make synth-LEVEL``. The
-lane's are from its synthesis and placement in release-6 (commit 0ec4b2d), because the repairs of release 1.1 (the
+lane's are from its synthesis and placement in release-6 (commit 0ec4b2d, with the RTL of release 1.1), because the repairs of release 1.1 (the
 crossbar's hold through empty steps and the edit queue's free delay) added 397 cells to its synthesis and moved its
 placed count by more than 1%, which sets its plan again. What placement adds is measured, not
 estimated. It is taken from run size-1, a rebuild of every level from the frozen RTL and the release flow (commit
@@ -136,8 +136,8 @@ and adds the repair of timing-driven placement:
      - 18,346
      - 58,643
 
-Run release-6 (commit 0ec4b2d) placed 33,424 cells in each lane, 15,768 in the rule partition and 34,580 at the
-top, 184,044 in all. Each level is within 1% of its plan, which is 330 cells for a lane, 160 for the rule
+Run release-7 (commit 9d5fac1) placed 33,427 cells in each lane, 15,768 in the rule partition and 34,618 at the
+top, 184,094 in all. Each level is within 1% of its plan, which is 330 cells for a lane, 160 for the rule
 partition, 350 for the top and 1,840 for the block. Synthesis writes the same netlist for the same RTL and the
 port buffers follow from the ports, so only the placement repair varies. The largest change seen in it was 103
 cells (0.7%), when the rule partition's RAMs were rearranged on the same netlist (rules-place-2 to
@@ -145,8 +145,8 @@ rules-place-3). A change to the RTL or the floorplan that moves a level by more 
 
 The cells after routing are a measurement, not part of the plan. In run size-1 most of the growth was hold
 buffers on scan shift paths, which were stitched by location before the clock tree was built. The flow now
-reorders the chains after the tree, and the release layouts (run release-6) hold 37,245 cells in each lane,
-17,383 in the rule partition and 52,886 at the top, 219,249 in all.
+reorders the chains after the tree, and the release layouts (run release-7) hold 37,555 cells in each lane,
+17,383 in the rule partition and 52,646 at the top, 220,249 in all.
 
 Many cells in every unit are inverters behind flops. The kit's LVT flop (``DFFHQNx1``) has only an inverted
 output, and synthesis keeps each register with its source polarity so that sign-off and the equivalence check can
