@@ -5,8 +5,8 @@ Serifos-HRW design review
 The architecture plan was reviewed before the RTL, and a second review of the fixed plan looked again at the reset,
 steering and throughput rules that the fixes had added. Each finding below came with a failing case, and each is
 fixed in the design that the Serifos-HRW specification describes. The last column names the bench run, check or
-flow run that covers it at the release commit c593418. Bench runs are named by their plusargs. The twelve runs of
-the sign-off command's list passed in its bench check at every level in the release run release-5 (``make
+flow run that covers it at the release commit 9d5fac1. Bench runs are named by their plusargs. The twelve runs of
+the sign-off command's list passed in its bench check at every level in the release run release-7 (``make
 signoff`` on a clean checkout of that commit), and again in four-state simulation in CI; the runs beyond that list
 pass in ``make bench-extra``, which CI runs and which was run on the release build (``runs/release.rst``).
 
@@ -88,7 +88,7 @@ First review
      - The rule partition's macro column (271 um) is taller than the partition that two 130 um lanes allow.
      - high
      - A rule partition about 290 um tall and lanes about 141 um tall, with the widths set from the areas.
-     - ``make check-floorplan-LEVEL`` on each placed partition of release-5, and the outlines in the
+     - ``make check-floorplan-LEVEL`` on each placed partition of release-7, and the outlines in the
        specification (section Outlines)
    * - DR-11
      - The 700 crossover nets between the two lanes of a side must pass in the side strip, which has 580 usable
@@ -96,10 +96,11 @@ First review
      - high
      - Side strips of about 22 um, and the second lane of each side mirrored so that the ingress pin groups
        face each other.
-     - The top's routing in release-5: at global route 3,605 gcell edges of the whole top over their adjusted
-       capacity by 4,468 tracks in all, every one with free tracks left (none over the raw capacity); detailed
-       route with 0 violations, and the sign-off command's routing, drc and lvs checks pass; first seen in run
-       top-route-5
+     - The top's routing in release-7: at global route 4,099 gcell edges of the whole top over their adjusted
+       capacity by 5,242 tracks in all, every one with free tracks left. The sign-off command's drc check passes,
+       but 10 shorts are left in the north strip above the rule partition's west corner after the last hold
+       repair, so its routing and lvs checks fail there (open, ``runs/release.rst``). The side strips hold no
+       marker. First seen in run top-route-5
    * - DR-12
      - A size rule on synthesized cells picks two lookups per lane, which places about 160,000 cells and fills
        78% of the rule partition with RAMs.
@@ -107,7 +108,7 @@ First review
      - One lookup per lane for this floorplan. Cells are counted at synthesis and placement, and the outlines carry
        25% for tree, hold buffers and repair.
      - Cell counts at synthesis, placement and routing (the specification, section Size; the record "Closure at
-       1.0 GHz: hold and utilization", section Cell counts, with release-5's routed counts)
+       1.0 GHz: hold and utilization", section Cell counts, with release-7's routed counts in the specification)
 
 Second review
 =============
@@ -184,7 +185,7 @@ been through a review of its own, but the rule partition on this floorplan has p
      - high
      - RAMs in bank rows at both ends, one string RAM inset in each port band and the middle rule RAMs on opposite
        sides, so that no cut is blocked over more than 16.7 um.
-     - The rule partition's layout and its whole sign-off run in release-5 (SIGNOFF PASS, routing and drc
+     - The rule partition's layout and its whole sign-off run in release-7 (SIGNOFF PASS, routing and drc
        among the checks); first seen in runs rules-fp-9 and rules-final-2
 
 Review of the changed plan
@@ -225,7 +226,7 @@ command's list of twelve bench runs, which is full, and runs in CI through ``mak
        TLAST), the strobe that already lowers the steering counts. On the RTL before the fix, event 0 of lane 0
        read 2 with no message out (core cycle 540) and 3 with one out (cycle 660), against 0 and 1. With the fix
        the run passes, and so do the twelve runs of the sign-off list.
-     - ``+test=egress_events``, run by ``make bench-extra`` (CI, and the release build of release-5)
+     - ``+test=egress_events``, run by ``make bench-extra`` (CI, and run bench-7 on the checkout of release-7)
    * - DR-22
      - The documents gave the pipeline flop after the core reset synchronizer to the partitions only, so the
        top's ingress skid ready could rise one edge before the stated sixth edge and take a transfer on the sixth.

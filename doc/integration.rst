@@ -13,14 +13,15 @@ specification.
 The block comes in two revisions with the same logic, outline, pins and power grid. The base runs ``core_clk`` at
 1.0 GHz. The 1.04 GHz revision (``r104``) is made from the routed base by timing-ECO rounds, which swap cells to
 their SLVT twins and may size cells, but leave the ports, the pins, the clock tree and the placement of every other
-cell as they were. Since closure-5 every level meets the revision as built, so the rounds change nothing and the
-revision's layouts and netlists are the base's. ``make eco-equivalence-LEVEL`` proves a revised netlist equal to
-the base's, register by register. The chip sees the same block in both, except for the ``core_clk`` period and the
+cell as they were. In release-7 the partitions meet the revision as built, so their rounds change nothing and their
+revised layouts and netlists are the base's, and the top's round swaps three cells to SLVT. ``make
+eco-equivalence-LEVEL`` proves a revised netlist equal to the base's, register by register. The chip sees the same block in both, except for the ``core_clk`` period and the
 port budgets that follow it.
 
-These notes describe release 1.0: commit c593418, built and judged by the release run release-5. The base is
-signed off by the sign-off command at every level; the revision is not, and the block as a whole is not signed
-off while a miss stands in ``signoff/pending`` (Open items).
+These notes describe commit 9d5fac1, built and judged by the release run release-7, which carries the lane's
+repairs after release 1.0. Its top fails the sign-off command in both revisions on 10 routing shorts, so no
+release is declared on it and the block is not signed off (Open items). Release 1.0 (commit c593418, release-5) is
+the last release, and its base passed the sign-off command at every level.
 
 
 Clocks
@@ -188,15 +189,15 @@ out because the drops of the levels add:
    * - ``hrw_top``
      - M7
      - 1.5%
-     - 0.76% (c593418, release-5)
+     - 0.76% (9d5fac1, release-7)
    * - ``hrw_lane``
      - M6
      - 1.0%
-     - 0.49% (c593418, release-5, the closure-4 layout)
+     - 0.49% (9d5fac1, release-7)
    * - ``hrw_rules``
      - M6
      - 1.0%
-     - 0.48% (c593418, release-5, the closure-4 layout)
+     - 0.48% (9d5fac1, release-7)
 
 The chip grid must feed every M7 strap along its length. The specification (section Power grid) sizes the straps
 for feed points every 43.2 um along each strap, and the sign-off command's IR check feeds each rail at all of its
@@ -256,10 +257,10 @@ the block has no lock-up latches. There are 23 chains on ``scan_in[22:0]`` and `
      - ``hclk``
      - the top's ``hclk`` flops
 
-Each partition's flops are split evenly over its four chains, 12,439 in a lane and 3,366 in the rule partition (the
+Each partition's flops are split evenly over its four chains, 12,438 in a lane and 3,366 in the rule partition (the
 specification, section Size). Chains 20 to 22 hold the top's 10,076 flops less the four asynchronous stages, 10,072
 in all. Their split between the clocks is not in our records. ``make scan-flush-LEVEL`` lists every chain with its
-length and whether it inverts, and in the release run release-5 (c593418) every chain flushed at every level, in
+length and whether it inverts, and in the release run release-7 (9d5fac1) every chain flushed at every level, in
 both revisions.
 
 
@@ -363,8 +364,8 @@ The outlines are frozen and the revision keeps them:
 
 Figures are the sign-off command's unless another check is named, setup at SS and hold at FF. Each names its
 commit and run, which the run list (Runs) describes. Both revisions' figures are from the whole sign-off runs of
-the release run release-5 (commit c593418, release 1.0; its layouts are release-4's and closure-5's, compared by
-``make compare-layouts``), whose ``make handoff`` collected the views, and whose manifests name that run.
+the release run release-7 (commit 9d5fac1), whose ``make handoff`` collected the views, and whose
+manifests name that run.
 
 .. list-table::
    :header-rows: 1
@@ -374,27 +375,27 @@ the release run release-5 (commit c593418, release 1.0; its layouts are release-
      - Base, 1.0 GHz
      - Revision, 1.04 GHz
    * - ``hrw_lane`` setup, hold
-     - +40.6 ps, +10.5 ps, SIGNOFF PASS (c593418, release-5)
-     - +25.2 ps, +10.5 ps on the base layout, which the round left unchanged; SIGNOFF OPEN, open only on the frozen check's refusal to compare the unchanged layout with itself and the change-share goal (c593418, release-5)
+     - +54.4 ps, +11.3 ps, SIGNOFF PASS (9d5fac1, release-7)
+     - +39.0 ps, +11.3 ps on the base layout, which the round left unchanged; SIGNOFF OPEN, open only on the frozen check's refusal to compare the unchanged layout with itself and the change-share goal (9d5fac1, release-7)
    * - ``hrw_rules`` setup, hold
-     - +41.9 ps, +12.0 ps, SIGNOFF PASS (c593418, release-5)
-     - +26.5 ps, +12.0 ps on the base layout, unchanged; SIGNOFF OPEN as the lane (c593418, release-5)
+     - +41.9 ps, +12.0 ps, SIGNOFF PASS (9d5fac1, release-7)
+     - +26.5 ps, +12.0 ps on the base layout, unchanged; SIGNOFF OPEN as the lane (9d5fac1, release-7)
    * - ``hrw_top`` setup, hold
-     - +57.6 ps, +9.1 ps, SIGNOFF PASS (c593418, release-5)
-     - +38.3 ps, +9.1 ps on the base layout, unchanged; SIGNOFF OPEN as the lane, and levels open on the partitions' open runs (c593418, release-5)
+     - +16.8 ps, +5.9 ps, SIGNOFF FAIL on 10 routing shorts (routing, lvs) and the record of setup (9d5fac1, release-7)
+     - +7.2 ps, +5.9 ps after three cells swapped to SLVT; SIGNOFF FAIL on the base's shorts and the record, with the frozen check passing on the three changed cells (9d5fac1, release-7)
    * - Flat timing, every mode
-     - func setup +57.7 ps and hold +10.2 ps, shift and capture hold +9.6 ps (c593418, release-5,
+     - func setup +16.8 ps and hold +5.9 ps, shift and capture hold +5.9 ps (9d5fac1, release-7,
        ``make flat-timing``)
-     - func setup +38.4 ps, hold +10.2 ps; shift and capture hold +9.6 ps (c593418, release-5, ``make revision-flat-timing``)
+     - func setup +6.8 ps, hold +5.9 ps; shift and capture hold +5.9 ps (9d5fac1, release-7, ``make revision-flat-timing``)
    * - Lane throughput, least of four lanes
-     - 203.5 Gb/s against 200 (c593418, release-5)
-     - 209.8 Gb/s, the bench run at 0.9615 ns (c593418, release-5)
+     - 203.5 Gb/s against 200 (9d5fac1, release-7); with every port sending 300-byte headers, 184.6 Gb/s with one edit and 168.7 with two (run bench-7, open)
+     - 209.8 Gb/s, the bench run at 0.9615 ns (9d5fac1, release-7)
    * - Power
-     - lane 25.85 mW, rule partition 47.89 mW, top with the partitions 162.16 mW (c593418, release-5)
-     - lane 26.49 mW, rule partition 48.94 mW, top with the partitions 166.13 mW (c593418, release-5)
+     - lane 25.85 mW, rule partition 47.89 mW, top with the partitions 162.4 mW (9d5fac1, release-7)
+     - lane 26.50 mW, rule partition 48.94 mW, top with the partitions 166.4 mW (9d5fac1, release-7)
    * - Static IR drop
-     - lane 0.49%, rule partition 0.48%, top 0.76% (c593418, release-5)
-     - lane 0.50%, rule partition 0.50%, top 0.77% at the revision's power (c593418, release-5)
+     - lane 0.49%, rule partition 0.48%, top 0.76% (9d5fac1, release-7)
+     - lane 0.50%, rule partition 0.50%, top 0.77% at the revision's power (9d5fac1, release-7)
 
 The power figures are from the sign-off excerpts of those runs. Their activity comes from a run without cell
 delays, so glitch power is left out, and each SRAM counts at its 2.5 mW. The specification's estimate for the
@@ -404,20 +405,23 @@ block is about 140 mW.
 Open items
 ==========
 
-* The design is not signed off. The release run (c593418, release-5) passes the sign-off command at every level of the base, but ``signoff/pending`` holds
-  the lane's utilization after routing, 49.41% against 48% within one point, which four attempts missed (run
-  record "Closure at 1.0 GHz: hold and utilization", section "Lane utilization, attempts").
-* The revision is not signed off. No level needs a change at 961.5 ps, so every revised layout is the base's byte
-  for byte, and the sign-off command's frozen check refuses to compare a layout with itself. The three revision
-  runs are open on that check and on the change-share goal that needs its counts (``tool:`` rows in
-  ``signoff/pending``), and the top's levels check reads the partitions' runs as open. Every other check of the
-  three runs passes (lock, drc, lvs, slack and record among them). ``make eco-count-LEVEL`` stands in for the
-  frozen check and the change share on those layouts: it fails on any difference from the base DEF, and finds
-  none.
-* The top carries 13,766 hold buffers (24,649 before closure-5 left hold to the repairs on extracted wires). The
-  rest are traced (run record "Closure at 1.0 GHz: hold and utilization") to the clock derates' early and late
-  spread on paths that share no clock path: input ports (3,462), D pins behind clock gates (4,879), the
-  partitions' pins and output ports (3,299) and the test-mode crossings (1,199). Their fixes (the ingress
+* The design is not signed off. In the release run (9d5fac1, release-7) the lane and the rule partition pass the
+  sign-off command, but the top fails it in both revisions on 10 routing shorts (7 on M2, 3 on M4) in the north
+  strip above the rule partition's west corner, which the last hold repair left where the router finds more nets
+  than tracks (``runs/release.rst``). Release 1.0 (c593418, release-5), whose top passed, is the last release.
+  ``signoff/pending`` also holds the lane's utilization after routing, 49.53% against 48% within one point, the
+  placed cell count against the statement of work's estimate, and the throughput with every port sending (184.6
+  and 168.7 Gb/s on the least lane for 300-byte headers with one and two edits, against 200 and 185).
+
+* The revision is not signed off. Both partitions meet 961.5 ps unchanged, so their revised layouts are the
+  base's byte for byte, and the sign-off command's frozen check refuses to compare a layout with itself. Their
+  revision runs are open on that check and on the change-share goal that needs its counts (``tool:`` rows in
+  ``signoff/pending``), with ``make eco-count-LEVEL`` standing in, and the top's levels check reads them as open.
+  The top's round swaps three cells to SLVT, and on that layout the frozen check and the change share pass.
+* The top carries 14,701 hold buffers in release-7. They are traced (run record "Closure at 1.0 GHz: hold and
+  utilization") to the clock derates' early and late spread on paths that share no clock path: input ports
+  (4,003), D pins behind clock gates (4,976), the partitions' pins and output ports (3,371) and the test-mode
+  crossings (1,560). Their fixes (the ingress
   registers on an earlier tree of their own, a later clock at the partitions' pins, a shared test clock path) are
   estimated, not applied. The lane's largest class is the input port paths, which the 0 ps minimum input delay of
   the port budgets calls for.

@@ -87,7 +87,7 @@ among the open items.
 
 The synthesized counts of the rule partition and the top are from ``make synth-units-LEVEL`` on commit 71d9505
 (run syn-units-1), which splits each level's synthesis by unit with the same totals as ``make synth-LEVEL``. The
-lane's are from its synthesis and placement in release-6 (commit 0ec4b2d, with the RTL of release 1.1), because the repairs of release 1.1 (the
+lane's are from its synthesis and placement in release-6 (commit 0ec4b2d, with the repaired RTL), because the repairs after release 1.0 (the
 crossbar's hold through empty steps and the edit queue's free delay) added 397 cells to its synthesis and moved its
 placed count by more than 1%, which sets its plan again. What placement adds is measured, not
 estimated. It is taken from run size-1, a rebuild of every level from the frozen RTL and the release flow (commit

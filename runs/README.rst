@@ -6,7 +6,7 @@ One row for each run that decided something. Timing is at the slow corner with t
 stage named; hold, overflow and DRC are blank until a stage measures them. Area is the core area. The runs of the
 first full pass (first_pass) were made with ``make final-LEVEL`` in ``build/`` on the working tree of the named
 commit, or of the time before it. Runs on a commit were made with ``make BUILD_DIR=build/rec ...`` from that
-commit; the others ran on the working tree of the time, before the named commit. The release runs (release-1, release-3, release-4 and release-5) are
+commit; the others ran on the working tree of the time, before the named commit. The release runs (release-1, release-3 to release-7) are
 ``make signoff`` on a clean checkout of their commits, and release-2 a whole sign-off run of the top on its build; the
 scan order trial (scan-order-1) ran on a copy of its commit with the trial's changes, which are not in the flow.
 The closure runs (closure-N) are ``make final-LEVEL`` on the named commit in a build folder of their own, and the
@@ -1003,3 +1003,51 @@ the named commit, with ``ECO_BASE`` set to copies of the base layouts that commi
      -
      -
      - repairs
+   * - release-6
+     - 0ec4b2d
+     - all
+     - make signoff on a clean checkout with the lane's repairs: stopped after the lane's sign-off failed its die area goal (22,749 against 22,711 um², the width still following the netlist); rule partition SIGNOFF PASS and its revision OPEN
+     -
+     -
+     -
+     -
+     -
+     - 184,044 placed
+     -
+     - release
+   * - release-7
+     - 9d5fac1
+     - all
+     - make signoff on a clean checkout with the outlines frozen in the settings; signoff: 32 passed, 2 open, 4 failed: lane and rule partition SIGNOFF PASS, their revisions OPEN on the frozen refusal, top and its revision FAIL on 10 routing shorts and the record; the top's round swapped 3 cells to SLVT and its frozen check passes
+     - +16.8
+     - 0
+     - +5.9
+     - 4,099 gcell edges over adjusted capacity
+     - 10 shorts
+     - 184,094 placed, 220,249 routed
+     - 137,923
+     - release
+   * - floorplan-7
+     - 9d5fac1
+     - lane, rules
+     - ``make check-floorplan-LEVEL`` on release-7's placed partitions: lane 27 passed, rule partition 35 passed
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - design review
+   * - reroute-1
+     - 9d5fac1
+     - hrw_top
+     - a copy of release-7's top after the last hold repair, with the wires of the 20 nets named in its 10 markers destroyed and routed again: 15 markers left at the same spot, more nets than tracks
+     -
+     -
+     -
+     -
+     - 15
+     -
+     -
+     - release

@@ -382,3 +382,88 @@ Not checked in this run
 The base passes the sign-off command at every level in this one run with the locked limits in place, and release
 1.0 is declared on it at commit c593418. The design as a whole is not signed off: the lane's utilization stands in
 ``signoff/pending``, and so do the revision's ``tool:`` rows.
+
+The repairs laid out (release-6 and release-7)
+==============================================
+
+These runs carry the three RTL repairs of the lane (``runs/repairs.rst``). ``make signoff`` was first run on a
+clean clone of commit 0ec4b2d (run release-6), with the locked limits beside it. The lane's sign-off run failed
+one goal, its die area of 22,749 um² against the frozen outline's 22,711: the lane's width still followed its
+netlist, and the repairs had added 397 cells to it. The run was stopped there, after the rule partition's two runs
+(SIGNOFF PASS, and SIGNOFF OPEN on the frozen refusal only). Commit 9d5fac1 sets both partitions' widths in their
+settings to the frozen outlines, and the rule partition's layout stays as it was.
+
+``make signoff`` was then run on a clean clone of commit 9d5fac1 (run release-7) in the same way, with
+``RELEASE_RUN=release-7``. It took 2 hours 52 minutes: 4 and 3 minutes for the partitions' layouts, 35 for the top's, 10
+and 5 for the partitions' rounds and 7 for the top's, 57 and 24 minutes for the partitions' base sign-off runs, 57
+and 39 for their revision runs, and 98 and 99 minutes for the two tops' runs. Its last line was ``signoff: 32 passed, 2 open, 4 failed``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 18 52
+
+   * - Step
+     - Result
+     - Figures
+   * - Sign-off, hrw_lane
+     - SIGNOFF PASS
+     - 29 checks, lock and record among them; setup +54.4 ps, hold +11.3 ps, 25.85 mW, 203.5 Gb/s
+   * - Sign-off, hrw_rules
+     - SIGNOFF PASS
+     - 29 checks; setup +41.9 ps, hold +12.0 ps, 47.89 mW
+   * - Sign-off, hrw_top
+     - SIGNOFF FAIL
+     - 27 checks pass, levels and drc among them; routing and lvs fail on 10 shorts (7 on M2, 3 on M4), and record on setup (+16.8 ps against +57.6 recorded, within 20); hold +5.9 ps, 162.44 mW, IR 0.76%
+   * - Sign-off, hrw_lane_eco and hrw_rules_eco
+     - SIGNOFF OPEN
+     - 28 checks pass each; open on the frozen check, which refuses a layout equal to its start, and the
+       change-share goal that needs its counts; setup +39.0 and +26.5 ps at 961.5 ps
+   * - Sign-off, hrw_top_eco
+     - SIGNOFF FAIL
+     - 27 checks pass, frozen (7 of 7 items, three cells changed) and the change-share goal among them; routing and lvs fail on the base's 10 shorts, record on setup (+7.2 ps against +38.3 recorded) and on the change share, which ``runs/signoff.csv`` does not hold yet; levels open on the partitions' open runs; 166.42 mW, IR 0.77%
+   * - Own checks
+     - pass, but the lane's utilization
+     - equivalence of the final netlists, scan flush (4, 4 and 23 chains), physical checks (the lane's utilization
+       49.53% fails, in both revisions), four-state reset (4 of 4 runs), flat timing (func +16.8 ps, hold +5.9
+       ps), the revision's change count (0, 0 and 3 cells), equivalence with the base and flat timing (func +6.8
+       ps), hand-off
+   * - Top round of the revision
+     - 3 cells
+     - the base top misses 961.5 ps by 21.7 ps on the event counters' read paths, and three swaps to SLVT take it
+       to +6.8 ps, hold unchanged at +5.9 ps
+
+The top's setup margin fell from +57.6 ps in release 1.0 to +16.8 ps. Its worst paths run from the access
+crossing's word register through the event counters' read multiplexer into ``u_counters.read_high`` and
+``read_low``, and each ends in six to eight hold buffers (about 130 ps) that the hold repair put on those D pins
+for their short paths. The top's RTL is unchanged, so the difference is the layout's: the lane's new netlist moved
+its pins and the top's routing with them, and the top carries 14,701 hold buffers against 13,766.
+
+Shorts at the top
+-----------------
+
+The last repair of the top (``flow/last_hold.tcl``) routed its new hold cells and left 10 shorts, 7 on M2 and 3 on
+M4, after three calls of the router (14, 16 and 9 rounds). All lie at x = 191.3 to 191.7 um and y = 299 to 309 um,
+in the north strip just above the rule partition's west corner (the partition spans x = 187.1 to 263.7 um and ends
+at y = 295.9 um), where the router reports more nets than tracks. The global route of the top had 4,099 gcell edges
+over their adjusted capacity, against 3,605 in release 1.0, and the densest lie along this strip. The stage ends
+with markers left and the flow goes on, so the sign-off command's routing and lvs checks are the first to fail on
+them. A trial on a copy of the stage's database (run reroute-1) destroyed the wires of the 20 nets named in the
+markers and routed again: 15 markers were left at the same spot, so rerouting alone does not clear it. The cells
+there, or the hold cells that the last repair added near them, have to move, or the repair has to keep out of that
+spot. That change and a new top layout and sign-off did not fit in this run's time and are not made.
+
+The top's record check also fails, because its setup figure moved by more than the 20 ps that the record allows
+from release 1.0's. ``runs/signoff.csv`` is not written again from a failing layout.
+
+Not checked in this run
+-----------------------
+
+* ``make bench-extra`` and ``make bench-rl2`` are not part of ``make signoff``. Both were run on the release clone
+  (runs bench-7 and bench-rl2-7): every run passes but four_lanes, which is open (``signoff/pending``).
+* ``signoff run --release`` was not run on release-7's build.
+* The lane's utilization fails as before. The partitions' revision runs are open on the frozen refusal, with
+  ``make eco-count-LEVEL`` standing in.
+
+The partitions pass the sign-off command in both runs, but the top fails it in both revisions on the 10 shorts, so
+no release is declared on commit 9d5fac1. Release 1.0 (commit c593418, release-5) stays the last release whose base
+passes at every level.

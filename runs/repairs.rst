@@ -1,10 +1,10 @@
-=======================
-Repairs of release 1.1
-=======================
+=========================
+Repairs after release 1.0
+=========================
 
-Release 1.1 mends three faults of the release 1.0 RTL (commit c593418) and lists a fourth as a miss. Each has a
-bench run that fails on the old RTL. The runs were first made on commit 99e8c21, whose RTL is c593418's, and then on
-the repaired RTL as runs bench-6 and bench-7 (``make bench-extra``) and bench-rl2-6 and bench-rl2-7 (``make
+Three faults of the release 1.0 RTL (commit c593418) are mended in the lane, and a fourth is listed as a miss.
+Each has a bench run that fails on the old RTL. The runs were first made on commit 99e8c21, whose RTL is
+c593418's, and then on the repaired RTL as runs bench-6 and bench-7 (``make bench-extra``) and bench-rl2-6 and bench-rl2-7 (``make
 bench-rl2``) on the checkouts of commits 0ec4b2d and 9d5fac1 that release-6 and release-7 build, with the same
 results. The throughput faults are described in ``runs/throughput.rst``.
 

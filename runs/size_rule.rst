@@ -202,7 +202,7 @@ Release-1 did not write its placed counts, so size-1's stand for them. ``make ce
 
 The top places at 34,527 cells on the frozen RTL. The figure of 34,559 used until now was top-place-3 on e840cd4,
 before the egress fix, so size-1's block count is 182,425 rather than 182,457. The plan is set from these counts
-with a tolerance of 1% per level. The repairs of release 1.1 set the lane's plan again at 33,424 (the
+with a tolerance of 1% per level. The lane's repairs after release 1.0 set its plan again at 33,424 (the
 specification, section Size), and the release-7 layouts keep to the plan with 184,094 placed cells, which is the
 open miss against 114,000 above. The count after routing is not planned, and the utilization miss
 that it causes stays open too.
