@@ -1051,3 +1051,15 @@ the named commit, with ``ECO_BASE`` set to copies of the base layouts that commi
      -
      -
      - release
+   * - reroute-2
+     - 9d5fac1
+     - hrw_top
+     - a copy of release-7's top after the last hold repair, with a placement blockage 2 um around its markers, the 286 cells inside moved by detailed placement and their nets routed again: 2,475 markers; not kept
+     -
+     -
+     -
+     -
+     - 2,475
+     -
+     -
+     - release

@@ -448,9 +448,10 @@ at y = 295.9 um), where the router reports more nets than tracks. The global rou
 over their adjusted capacity, against 3,605 in release 1.0, and the densest lie along this strip. The stage ends
 with markers left and the flow goes on, so the sign-off command's routing and lvs checks are the first to fail on
 them. A trial on a copy of the stage's database (run reroute-1) destroyed the wires of the 20 nets named in the
-markers and routed again: 15 markers were left at the same spot, so rerouting alone does not clear it. The cells
-there, or the hold cells that the last repair added near them, have to move, or the repair has to keep out of that
-spot. That change and a new top layout and sign-off did not fit in this run's time and are not made.
+markers and routed again: 15 markers were left at the same spot, so rerouting alone does not clear it. A second trial (run reroute-2) put a placement blockage 2 um around the
+markers, let detailed placement move the 286 cells inside it and routed their nets again: 2,475 markers, so cells
+cannot simply be pushed out of so dense a spot on the routed layout. The repair itself has to keep its hold cells
+out of that spot, or the top's placement has to leave room there. That change and a new top layout and sign-off did not fit in this run's time and are not made.
 
 The top's record check also fails, because its setup figure moved by more than the 20 ps that the record allows
 from release 1.0's. ``runs/signoff.csv`` is not written again from a failing layout.
