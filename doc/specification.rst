@@ -1428,16 +1428,16 @@ tables and at all corners, and the derates leave these checks as they are. We me
 each RAM early against the flops that drive it, rather than by about five buffers on each of the 3,632 RAM inputs.
 Each RAM hangs on the tree net nearest, in arrival and in distance, to 90 ps before the registers' mean at SS,
 through a ``BUFx8`` of its own (`Clock tree`_). The buffer's delay and the choice of net give much of the 90 ps
-back. As built (run trial-6, functional constraints, clocks propagated on the layouts' own parasitics), the lane's
-three RAM clocks lead the mean of its register clock pins by 19 to 35 ps at SS and by -1 to 20 ps at FF. The rule
-partition's eight lead by up to 45 ps at SS and 29 ps at FF, except bank 3's pair, which arrives 48 to 57 ps after
-the mean at both corners.
+back. As built in release-7 (run ram-clock-2, functional constraints, clocks propagated on the layouts' own
+parasitics), the lane's three RAM clocks lead the mean of its register clock pins by 6 to 29 ps at SS and by -8 to
+19 ps at FF. The rule partition's eight lead by up to 45 ps at SS and 29 ps at FF, except bank 3's pair, which
+arrives 48 to 57 ps after the mean at both corners.
 
 A lead costs the same amount of setup on the RAM input paths, which are short paths from a register near the pins,
 and gives it back to the read paths. A late RAM clock does the reverse. For hold, a RAM input needs its 50 ps and
 the 10 ps of hold uncertainty after the RAM's clock. A lead of at most 29 ps at FF covers at most half of that, and
-the launching flop's clock-to-output and the hold repair cover the rest. In trial-6 the lane carries 591 hold
-buffers on 487 of its 570 RAM input pins.
+the launching flop's clock-to-output and the hold repair cover the rest. In release-7 the lane carries 610 hold
+buffers on 502 of its 570 RAM input pins.
 
 The base layout is repaired to about 40 ps of setup margin at 1.0 GHz. The 1.04 GHz revision (0.9615 ns) takes 38.5
 ps off each path, so a path that keeps that margin through routing meets it as it is, and the ECO limit of 4%

@@ -1063,3 +1063,15 @@ the named commit, with ``ECO_BASE`` set to copies of the base layouts that commi
      -
      -
      - release
+   * - ram-clock-2
+     - 9d5fac1
+     - lane, rules
+     - as ram-clock-1 on release-7's layouts: lane leads 6 to 29 ps at SS and -8 to 19 ps at FF; rule partition as before (its layout is unchanged)
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - specification, Corners and margins
