@@ -49,7 +49,10 @@ export PDN_M7_PITCH = 10.8
 export PDN_M7_OFFSET = 2.0
 
 # Placement
-export PLACE_DENSITY = 0.60
+# The strips hold the top's logic at a low density: the repairs after the tree add about two hold cells for
+# every five cells placed, most of them in the north strip, where the via stacks of the M5 strap pairs leave
+# the router little room on M2 to M4.
+export PLACE_DENSITY = 0.42
 export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 0
 
 # Scan: the top's own chains follow the sixteen lane chains and four rule chains
