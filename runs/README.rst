@@ -6,7 +6,7 @@ One row for each run that decided something. Timing is at the slow corner with t
 stage named; hold, overflow and DRC are blank until a stage measures them. Area is the core area. The runs of the
 first full pass (first_pass) were made with ``make final-LEVEL`` in ``build/`` on the working tree of the named
 commit, or of the time before it. Runs on a commit were made with ``make BUILD_DIR=build/rec ...`` from that
-commit; the others ran on the working tree of the time, before the named commit. The release runs (release-1, release-3 to release-7) are
+commit; the others ran on the working tree of the time, before the named commit. The release runs (release-1, release-3 to release-8) are
 ``make signoff`` on a clean checkout of their commits, and release-2 a whole sign-off run of the top on its build; the
 scan order trial (scan-order-1) ran on a copy of its commit with the trial's changes, which are not in the flow.
 The closure runs (closure-N) are ``make final-LEVEL`` on the named commit in a build folder of their own, and the
@@ -1075,3 +1075,135 @@ the named commit, with ``ECO_BASE`` set to copies of the base layouts that commi
      -
      -
      - specification, Corners and margins
+   * - reroute-3
+     - 9d5fac1
+     - hrw_top
+     - a copy of release-7's top after the last hold repair, with the wires of the 1,114 nets that pass within 3 um of its markers destroyed and routed again: 46 markers after the router's seventh round, stopped
+     -
+     -
+     -
+     -
+     - 46
+     -
+     -
+     - release
+   * - reroute-4
+     - 9d5fac1
+     - hrw_top
+     - as reroute-3 with the 1,837 nets within 8 um: 24 markers after the seventh round, stopped
+     -
+     -
+     -
+     -
+     - 24
+     -
+     -
+     - release
+   * - reroute-5
+     - 9d5fac1
+     - hrw_top
+     - a copy of release-7's top after the last hold repair, with the wires of every net but the clock nets destroyed, a new global route and a detailed route: 15 to 30 markers from the sixth round on, stopped; the spot does not route with its cells where they stand
+     -
+     -
+     -
+     -
+     - 15 to 30
+     -
+     -
+     - release
+   * - hold-pad-1
+     - 16af81c
+     - hrw_top
+     - the top from its floorplan with the last hold repair's new cells padded by one site on each side: 39 markers at the same strap pair, stopped (a first try, in which the top's setting reached the partitions' runs too, was stopped and is not counted)
+     -
+     -
+     -
+     -
+     - 39
+     -
+     -
+     - release
+   * - mouth-1
+     - 16af81c
+     - hrw_top
+     - the top from its floorplan with a soft blockage 6 um wide beside the access fence's east edge in the north strip: the last repair changed 6,052 cells and the markers moved to the next strap pair west, at x = 186.3 um (34 when stopped)
+     -
+     -
+     -
+     -
+     - 34
+     -
+     -
+     - release
+   * - density-1
+     - 16af81c
+     - hrw_top
+     - the top from its floorplan at a placement density of 0.50: last repair 5,020 cells, 47 markers at the same spot, stopped
+     -
+     -
+     -
+     -
+     - 47
+     -
+     -
+     - release
+   * - density-2
+     - 16af81c
+     - hrw_top
+     - the top from its floorplan at a placement density of 0.42: last repair 5,079 cells, its route left no marker; kept (commit 6f84a9c)
+     - +58.3
+     - 0
+     - +9.6
+     -
+     - 0
+     - 51,008 routed
+     - 137,923
+     - release
+   * - density-3
+     - 16af81c
+     - hrw_top
+     - as density-1 with the last repair's new cells padded by one site: 6 markers, stopped
+     -
+     -
+     -
+     -
+     - 6
+     -
+     -
+     - release
+   * - top-8
+     - 6f84a9c
+     - hrw_top
+     - ``make final-hrw_top`` and ``make eco-hrw_top`` in a build holding release-7's partitions: DEF the same as density-2's by SHA-256; 35,015 placed and 51,008 routed cells, 12,207 hold buffers; the revision's round swapped no cell (+35.2 ps at 961.5 ps before it)
+     - +58.3
+     - 0
+     - +9.6
+     -
+     - 0
+     - 35,015 placed, 51,008 routed
+     - 137,923
+     - release
+   * - frozen-retry-3
+     - 16af81c, 6f84a9c
+     - lane, rules, top
+     - ``signoff run ... --only frozen`` on release-7's partition revisions and top-8's revision, each equal to its base: refused ("frozen.start is the final layout itself")
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - release
+   * - record-8
+     - 6f84a9c
+     - hrw_top, hrw_top_eco
+     - ``signoff run ... --only ... --record`` on top-8 and its revision, to renew ``runs/signoff.csv``: size, placement, parasitics, slack, power, routing (no short; 6 of 6 items) and, in a first run stopped before it wrote its record, lvs (7 of 7); setup +66.8 ps and +39.1 ps at 961.5 ps, hold +9.6 ps, 162.49 and 166.47 mW, 545,804 um of wire against 481,252
+     - +66.8
+     -
+     - +9.6
+     -
+     - 0
+     -
+     -
+     - release

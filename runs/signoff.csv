@@ -52,30 +52,30 @@ hrw_rules_eco,synth_cells,12194
 hrw_rules_eco,timed_endpoints,29025
 hrw_rules_eco,wire_length_um,575406
 hrw_top,bench_lane_gbps,203.5
-hrw_top,cell_area_um2,7109.85
+hrw_top,cell_area_um2,7055.61
 hrw_top,core_area_um2,137923
 hrw_top,die_area_um2,141205
 hrw_top,excepted_endpoints,1386
 hrw_top,exceptions,10
-hrw_top,hold_slack_ns,0.009115
+hrw_top,hold_slack_ns,0.009628
 hrw_top,max_delays_ns,1
 hrw_top,period_ns,1
-hrw_top,power_mw,162.158
-hrw_top,setup_slack_ns,0.057588
+hrw_top,power_mw,162.492
+hrw_top,setup_slack_ns,0.066753
 hrw_top,synth_cells,29519
 hrw_top,timed_endpoints,73371
-hrw_top,wire_length_um,481252
+hrw_top,wire_length_um,545804
 hrw_top_eco,bench_lane_gbps,209.8
-hrw_top_eco,cell_area_um2,7109.85
+hrw_top_eco,cell_area_um2,7055.61
 hrw_top_eco,core_area_um2,137923
 hrw_top_eco,die_area_um2,141205
 hrw_top_eco,excepted_endpoints,1386
 hrw_top_eco,exceptions,10
-hrw_top_eco,hold_slack_ns,0.009115
+hrw_top_eco,hold_slack_ns,0.009628
 hrw_top_eco,max_delays_ns,1
 hrw_top_eco,period_ns,0.9615
-hrw_top_eco,power_mw,166.129
-hrw_top_eco,setup_slack_ns,0.038338
+hrw_top_eco,power_mw,166.474
+hrw_top_eco,setup_slack_ns,0.039128
 hrw_top_eco,synth_cells,29519
 hrw_top_eco,timed_endpoints,73371
-hrw_top_eco,wire_length_um,481252
+hrw_top_eco,wire_length_um,545804
