@@ -1207,3 +1207,15 @@ the named commit, with ``ECO_BASE`` set to copies of the base layouts that commi
      -
      -
      - release
+   * - release-8
+     - 3cdfc34
+     - all
+     - make signoff on a clean checkout with the top at a placement density of 0.42; signoff: 33 passed, 3 open, 2 failed: every base SIGNOFF PASS, the top's routing, drc, lvs and record among its 30 checks; every revision OPEN on the frozen refusal and the change-share goal (the top's also on levels); the lane's utilization fails in both revisions; partitions' layouts those of release-7 and the top's that of top-8 byte for byte; 2 hours 5 minutes
+     - +66.8
+     - 0
+     - +9.6
+     - 5,863 gcell edges over adjusted capacity
+     - 0
+     - 184,491 placed, 218,611 routed
+     - 137,923
+     - release

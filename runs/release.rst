@@ -468,3 +468,100 @@ Not checked in this run
 The partitions pass the sign-off command in both runs, but the top fails it in both revisions on the 10 shorts, so
 no release is declared on commit 9d5fac1. Release 1.0 (commit c593418, release-5) stays the last release whose base
 passes at every level.
+
+The top's shorts mended (release-8)
+===================================
+
+The shorts of release-7 lay at the strap pair of M5 at x = 191.4 um, the first east of the access fence and of the
+rule partition's west edge. There the grid's via stacks from M2 to M5 stand at every rail, and the last hold
+repair (``flow/last_hold.tcl``) put 4,221 hold cells for the test modes' hold into a north strip that placement had
+already packed to 65 to 80% around the table port and the AHB-Lite registers. Three trials on copies of
+release-7's top after that repair left the spot unroutable with its cells where they stood: the wires of the 1,114
+nets within 3 um of the markers routed again (run reroute-3) left 46 markers, those of the 1,837 nets within 8 um
+(reroute-4) 24, and every data net from a new global route (reroute-5) 15 to 30. The cells had to spread, and the
+top was laid out again from its floorplan in four ways on copies of commit 16af81c:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 54 30
+
+   * - Run
+     - Change
+     - Last hold repair's route
+   * - hold-pad-1
+     - the last repair's new cells padded by one site on each side
+     - 39 markers at the same strap pair
+   * - mouth-1
+     - a soft blockage 6 um wide beside the access fence's east edge
+     - markers at the next strap pair west (x = 186.3 um)
+   * - density-1
+     - placement density 0.50 for 0.60
+     - 47 markers
+   * - density-3
+     - density 0.50 and the padding of hold-pad-1
+     - 6 markers
+   * - density-2
+     - placement density 0.42
+     - no marker
+
+Commit 6f84a9c sets the top's placement density to 0.42. Its top, built on release-7's partitions (run top-8), has
+the same DEF as density-2, 35,015 placed and 51,008 routed cells and 12,207 hold buffers (14,701 in release-7),
+and 545,804 um of wire against 490,113. The sign-off command's routing and lvs checks passed on it, and
+``runs/signoff.csv`` was renewed for the top and its revision from that layout (run record-8) before the release
+run. At 961.5 ps the top has 35.2 ps of setup before its revision round, which swaps no cell, so the top's revised
+layout is its base's byte for byte and the frozen check refuses it as it does the partitions' (run
+frozen-retry-3): the two ``tool:`` rows of the top's revision are back in ``signoff/pending``.
+
+``make signoff`` was run on a clean clone of commit 3cdfc34 (run release-8) with the locked limits beside it and
+``RELEASE_RUN=release-8``. It took 2 hours 5 minutes: 4 and 3 minutes for the partitions' layouts, 8 for the top's, 11 and 6 for the partitions' rounds and 6 for the top's, 49 and 22 minutes for the partitions' base sign-off runs, 48 and 31 for their revision runs, and 60 and 62 minutes for the two tops' runs. Its last line was ``signoff: 33 passed, 3 open, 2 failed``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 18 52
+
+   * - Step
+     - Result
+     - Figures
+   * - Sign-off, hrw_lane
+     - SIGNOFF PASS
+     - 29 checks, lock and record among them; setup +54.4 ps, hold +11.3 ps, 25.85 mW, 203.5 Gb/s
+   * - Sign-off, hrw_rules
+     - SIGNOFF PASS
+     - 29 checks; setup +41.9 ps, hold +12.0 ps, 47.89 mW
+   * - Sign-off, hrw_top
+     - SIGNOFF PASS
+     - 30 checks, lock, routing, drc, lvs, levels and record among them; setup +66.8 ps, hold +9.6 ps, 162.49 mW
+       with the partitions' runs, IR 0.76%, clock slew 41.6 ps, port skew 24.5 ps, 203.5 Gb/s
+   * - Sign-off, hrw_lane_eco and hrw_rules_eco
+     - SIGNOFF OPEN
+     - 28 checks pass each; open on the frozen check, which refuses a layout equal to its start, and the
+       change-share goal that needs its counts; setup +39.0 and +26.5 ps at 961.5 ps
+   * - Sign-off, hrw_top_eco
+     - SIGNOFF OPEN
+     - 28 checks pass, routing, drc, lvs and record among them; open on the frozen check and the change-share goal
+       as the partitions, and on levels, which reads the partitions' open runs; setup +39.1 ps, hold +9.6 ps at
+       961.5 ps, 166.47 mW, IR 0.77%, 209.8 Gb/s
+   * - Own checks
+     - pass, but the lane's utilization
+     - equivalence of the final netlists, scan flush (4, 4 and 23 chains), physical checks (the lane's utilization
+       49.53% fails, in both revisions), four-state reset, flat timing (func +57.6 ps, hold +9.6 ps; shift and
+       capture hold +9.6 ps), the revision's change count (0 cells at every level, each revised DEF its base's),
+       equivalence with the base and flat timing (func +34.5 ps), hand-off
+   * - Top round of the revision
+     - no cell
+     - +35.2 ps at 961.5 ps before the round, so it swaps nothing
+
+The partitions' layouts of release-8 are those of release-7 byte for byte (their DEF files by SHA-256), and the
+top's that of top-8.
+
+Not checked in this run:
+
+* ``make bench-extra`` and ``make bench-rl2`` are not part of ``make signoff``. CI ran both on commit 3cdfc34:
+  every run passes but four_lanes, which is open (``signoff/pending``); the figures stay those of runs bench-7 and
+  bench-rl2-7, since the RTL and the testbench are unchanged.
+* ``signoff run --release`` was not run on release-8's build.
+
+The base passes the sign-off command at every level in this one run with the locked limits in place, and release
+1.1 is declared on it at commit 3cdfc34. The design as a whole is not signed off: the lane's utilization, the
+placed cell count and the throughput with every port sending stand in ``signoff/pending``, and so do the
+revision's ``tool:`` rows.
