@@ -31,10 +31,10 @@ The block is built in ASAP7 with a 1.0 GHz core clock. It has three levels.
    * - top
      - ``hrw_top``
      -
-     - 34,527 of its own
+     - 35,015 of its own
      - none
 
-That is 183,953 placed cells and 20 SRAMs, as planned in `Size`_, against the statement of work's figure of
+That is 184,441 placed cells and 20 SRAMs, as planned in `Size`_, against the statement of work's figure of
 about 114,000 cells. The lane is hardened once and placed four times. The partitions take no parameter overrides,
 so all sizes live in the package ``hrw_pkg``. The ports and registers are given in the Serifos-HRW interface
 document, and this document refers to it for the bit layouts.
@@ -74,23 +74,25 @@ among the open items.
      - 15,730
    * - ``hrw_top``, own cells
      - 10,000
-     - 29,416
+     - 29,519
      - 10,076
-     - 5,111
-     - 34,527
+     - 5,496
+     - 35,015
    * - block
      - about 114,000
-     - 165,714
+     - 165,817
      - 63,194
-     - 18,239
-     - 183,953
+     - 18,624
+     - 184,441
 
-The synthesized counts of the rule partition and the top are from ``make synth-units-LEVEL`` on commit 71d9505
-(run syn-units-1), which splits each level's synthesis by unit with the same totals as ``make synth-LEVEL``. The
-lane's are from its synthesis and placement in release-6 (commit 0ec4b2d, with the repaired RTL), because the repairs after release 1.0 (the
-crossbar's hold through empty steps and the edit queue's free delay) added 397 cells to its synthesis and moved its
-placed count by more than 1%, which sets its plan again. What placement adds is measured, not
-estimated. It is taken from run size-1, a rebuild of every level from the frozen RTL and the release flow (commit
+The synthesized counts of the rule partition are from ``make synth-units-LEVEL`` on commit 71d9505 (run
+syn-units-1), which splits each level's synthesis by unit with the same totals as ``make synth-LEVEL``. The
+lane's are from its synthesis and placement in release-6 (commit 0ec4b2d, with the repaired RTL), because the
+repairs after release 1.0 (the crossbar's hold through empty steps and the edit queue's free delay) added 397 cells
+to its synthesis and moved its placed count by more than 1%, which sets its plan again. The top's are from its
+synthesis and placement in run top-8 (commit 6f84a9c), because its lower placement density (0.42 for 0.60) moved
+its placed count by 1.4%, with 2,684 port buffers against 2,778 and 2,812 cells of placement repair against
+2,321. What placement adds is measured, not estimated. It is taken from run size-1, a rebuild of every level from the frozen RTL and the release flow (commit
 71d9505), counted with ``make cell-kinds-LEVEL``. Size-1 ends with the same cell counts and timing as the release
 run (release-1) at every level. Placement puts a buffer on each port bit in use, except the clock and test ports,
 and adds the repair of timing-driven placement:
@@ -136,17 +138,17 @@ and adds the repair of timing-driven placement:
      - 18,346
      - 58,643
 
-Run release-7 (commit 9d5fac1) placed 33,427 cells in each lane, 15,768 in the rule partition and 34,618 at the
-top, 184,094 in all. Each level is within 1% of its plan, which is 330 cells for a lane, 160 for the rule
-partition, 350 for the top and 1,840 for the block. Synthesis writes the same netlist for the same RTL and the
-port buffers follow from the ports, so only the placement repair varies. The largest change seen in it was 103
-cells (0.7%), when the rule partition's RAMs were rearranged on the same netlist (rules-place-2 to
-rules-place-3). A change to the RTL or the floorplan that moves a level by more than 1% sets the plan again.
+Run release-8 (commit 3cdfc34) placed 33,427 cells in each lane, 15,768 in the rule partition and 35,015 at the
+top, 184,491 in all. Each level is within 1% of its plan, which is 330 cells for a lane, 160 for the rule
+partition, 350 for the top and 1,840 for the block. Synthesis writes the same netlist for the same RTL, so only
+the port buffers and the placement repair vary. On the same netlist and settings the largest change seen was 103
+cells (0.7%), when the rule partition's RAMs were rearranged (rules-place-2 to rules-place-3). A change to the
+RTL, the floorplan or the placement settings that moves a level by more than 1% sets the plan again.
 
 The cells after routing are a measurement, not part of the plan. In run size-1 most of the growth was hold
 buffers on scan shift paths, which were stitched by location before the clock tree was built. The flow now
-reorders the chains after the tree, and the release layouts (run release-7) hold 37,555 cells in each lane,
-17,383 in the rule partition and 52,646 at the top, 220,249 in all.
+reorders the chains after the tree, and the release layouts (run release-8) hold 37,555 cells in each lane,
+17,383 in the rule partition and 51,008 at the top, 218,611 in all.
 
 Many cells in every unit are inverters behind flops. The kit's LVT flop (``DFFHQNx1``) has only an inverted
 output, and synthesis keeps each register with its source polarity so that sign-off and the equivalence check can
@@ -1428,7 +1430,7 @@ tables and at all corners, and the derates leave these checks as they are. We me
 each RAM early against the flops that drive it, rather than by about five buffers on each of the 3,632 RAM inputs.
 Each RAM hangs on the tree net nearest, in arrival and in distance, to 90 ps before the registers' mean at SS,
 through a ``BUFx8`` of its own (`Clock tree`_). The buffer's delay and the choice of net give much of the 90 ps
-back. As built in release-7 (run ram-clock-2, functional constraints, clocks propagated on the layouts' own
+back. As built in release-7 and again in release-8, which repeats its partitions byte for byte (run ram-clock-2, functional constraints, clocks propagated on the layouts' own
 parasitics), the lane's three RAM clocks lead the mean of its register clock pins by 6 to 29 ps at SS and by -8 to
 19 ps at FF. The rule partition's eight lead by up to 45 ps at SS and 29 ps at FF, except bank 3's pair, which
 arrives 48 to 57 ps after the mean at both corners.

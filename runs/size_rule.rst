@@ -203,8 +203,9 @@ Release-1 did not write its placed counts, so size-1's stand for them. ``make ce
 The top places at 34,527 cells on the frozen RTL. The figure of 34,559 used until now was top-place-3 on e840cd4,
 before the egress fix, so size-1's block count is 182,425 rather than 182,457. The plan is set from these counts
 with a tolerance of 1% per level. The lane's repairs after release 1.0 set its plan again at 33,424 (the
-specification, section Size), and the release-7 layouts keep to the plan with 184,094 placed cells, which is the
-open miss against 114,000 above. The count after routing is not planned, and the utilization miss
+specification, section Size), and the top's at 35,015 once its placement density fell from 0.60 to 0.42 (run
+top-8, commit 6f84a9c; 1.4% more placed cells). The release-8 layouts keep to the plan with 184,491 placed cells,
+which is the open miss against 114,000 above. The count after routing is not planned, and the utilization miss
 that it causes stays open too.
 
 Not run on size-1: the sign-off command (other than its size and design checks on each level, which pass),
