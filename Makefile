@@ -36,7 +36,7 @@ help:
 # eco-LEVEL is the revision's round (eco/eco.mk); the base's routed repair stage is make LEVEL=... eco.
 LEVEL_TARGETS = lint synth synth-rl2 synth-units place cts grt route final picture abstract report cell-kinds checks equivalence \
     equivalence-final \
-    check-floorplan
+    check-floorplan reroute-trial
 $(foreach target,$(LEVEL_TARGETS),$(addprefix $(target)-,$(LEVELS))):
 	$(MAKE) LEVEL=$(lastword $(subst -, ,$@)) $(patsubst %-$(lastword $(subst -, ,$@)),%,$@)
 
@@ -335,6 +335,17 @@ cell-kinds: $(PNR_DIR)/6_final.odb
 	for stage in 3_2_stitch 6_final; do \
 	  STAGE_INPUT=$(PNR_DIR)/$$stage.odb $(PNR) scripts/cell_kinds.tcl | grep -E '^[a-z_]+ [0-9a-z_]+$$'; \
 	done | tee $(PNR_DIR)/reports/cell_kinds.txt
+
+# A trial outside the flow and CI: the nets around the router's markers on a copy of a routed layout, routed
+# again (flow/trials/reroute_spot.tcl, written for release-7's top at commit 9d5fac1). Its results go to
+# TRIAL_OUTPUT only.
+.PHONY: reroute-trial
+reroute-trial:
+	@test -n "$(TRIAL_INPUT)" && test -n "$(TRIAL_MARKERS)" && test -n "$(TRIAL_MARGIN)" && test -n "$(TRIAL_OUTPUT)" \
+	    || { echo "reroute-trial needs TRIAL_INPUT, TRIAL_MARKERS, TRIAL_MARGIN and TRIAL_OUTPUT"; exit 1; }
+	mkdir -p $(TRIAL_OUTPUT)
+	TRIAL_INPUT=$(TRIAL_INPUT) TRIAL_MARKERS=$(TRIAL_MARKERS) TRIAL_MARGIN=$(TRIAL_MARGIN) TRIAL_OUTPUT=$(TRIAL_OUTPUT) \
+	    $(PNR) flow/trials/reroute_spot.tcl 2>&1 | tee $(TRIAL_OUTPUT)/reroute.log
 
 checks: $(PNR_DIR)/3_2_stitch.odb
 	$(call sdc_unmatched,$(PNR_DIR)/logs/2_1_floorplan.log)
