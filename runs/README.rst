@@ -1219,3 +1219,15 @@ the named commit, with ``ECO_BASE`` set to copies of the base layouts that commi
      - 184,491 placed, 218,611 routed
      - 137,923
      - release
+   * - release-8-bars
+     - 3cdfc34
+     - all bases
+     - ``signoff run signoff/LEVEL.toml --release`` on the release-8 build, the three side by side: hrw_lane, hrw_rules and hrw_top SIGNOFF PASS (29, 29 and 30 checks), the same checks and items as release-8's runs
+     - +66.8
+     -
+     - +9.6
+     -
+     - 0
+     -
+     -
+     - release

@@ -336,8 +336,8 @@ Release bars
 ------------
 
 ``signoff run signoff/LEVEL.toml --release`` was run on the release-5 build for the three base configurations,
-each with a folder of its own (``--out build/signoff/release_LEVEL``); the excerpts are
-``runs/signoff/release_LEVEL.txt``.
+each with a folder of its own (``--out build/signoff/release_LEVEL``); the excerpts were
+``runs/signoff/release_LEVEL.txt`` at commit 7b4dcb6 (those files now hold release-8's).
 
 .. list-table::
    :header-rows: 1
@@ -559,7 +559,32 @@ Not checked in this run:
 * ``make bench-extra`` and ``make bench-rl2`` are not part of ``make signoff``. CI ran both on commit 3cdfc34:
   every run passes but four_lanes, which is open (``signoff/pending``); the figures stay those of runs bench-7 and
   bench-rl2-7, since the RTL and the testbench are unchanged.
-* ``signoff run --release`` was not run on release-8's build.
+
+Release bars of release-8
+-------------------------
+
+``signoff run signoff/LEVEL.toml --release`` was run on the release-8 build for the three base configurations after
+the release run, side by side, each with a folder of its own; the excerpts are ``runs/signoff/release_LEVEL.txt``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 60
+
+   * - Configuration
+     - Last line
+     - Notes
+   * - hrw_lane
+     - SIGNOFF PASS
+     - 29 checks passed, 28 minutes at 4 jobs; the same checks and items as the run without ``--release``
+   * - hrw_rules
+     - SIGNOFF PASS
+     - 29 checks passed, 18 minutes at 3 jobs; the same checks and items
+   * - hrw_top
+     - SIGNOFF PASS
+     - 30 checks passed, drc, lvs and levels among them, 43 minutes at 8 jobs; the same checks and items
+
+``--release`` was not run on the three revision configurations, which hold open rows in ``signoff/pending`` (the
+frozen check and the change-share goal, and at the top the levels check) and so could only fail on them.
 
 The base passes the sign-off command at every level in this one run with the locked limits in place, and release
 1.1 is declared on it at commit 3cdfc34. The design as a whole is not signed off: the lane's utilization, the
