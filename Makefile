@@ -105,11 +105,12 @@ lint-rl2:
 
 # The bench on the design elaborated with two rule lookups per lane, from a copy of the package made as for
 # lint-rl2. lookup_order checks the order of one lane's lookups to one bank, which has two request sets to keep
-# in step at this value. The other runs load string rules in banks that the bench and the reference model
-# count as four, so only framing, whose rule has no string, runs here beside it. The target passes only when
-# every run passes.
+# in step at this value, and four_lanes the rates of four busy lanes, which differ at this value. The other runs
+# load string rules in banks that the bench and the reference model count as four, so only framing, whose rule
+# has no string, runs here beside them. four_lanes's edit rules (field IDs 2, 4 and 7 of class 0) lie in banks
+# that the model keeps apart at both values. The target passes only when every run passes.
 BENCH_RL2_DIR = $(BUILD_DIR)/bench_rl2
-BENCH_RL2_RUNS = "lookup_order +seed=1" "lookup_order +seed=2" "lookup_order +seed=3" framing
+BENCH_RL2_RUNS = "lookup_order +seed=1" "lookup_order +seed=2" "lookup_order +seed=3" framing four_lanes
 .PHONY: bench-rl2
 bench-rl2:
 	@mkdir -p $(BENCH_RL2_DIR)
