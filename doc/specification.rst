@@ -335,7 +335,7 @@ Data flow
 
 Take one request arriving on ingress port 0. Its header words go into the ingress flops of the top, and the west
 steering unit looks up entry ``hash[5:0]`` of port 0's table to pick lane 0 or lane 1. Say lane 0. The lane
-stores the words in one of its two message slots and the descriptors in its descriptor queue. For each field the
+stages the words in its ring of header words and the descriptors in its descriptor queue. For each field the
 fetch sends the key {flow class, field ID} to the rule partition, which answers six cycles later with a hit bit,
 the 64-bit rule and the 256-bit string word of the rule's bank. The edit engine then walks the message word by
 word, drops the bytes of deleted fields, puts replacement values and inserted lines in place, and packs the result
@@ -427,8 +427,8 @@ Lane partition
    * - Unit
      - Function
    * - ``hrw_lane_ingress``
-     - Receive buffers for both streams, two message slots of 64 words and 128 descriptors, the byte RAMs'
-       write buffers, the descriptor queue and the descriptor RAM writes.
+     - Receive buffers for both streams, a ring of 128 words for up to four messages, the byte RAMs' write
+       buffers, the descriptor queue and the descriptor RAM writes.
    * - ``hrw_lane_fetch``
      - One lookup per cycle, a 12-entry result buffer, and the fields handed to the edit in order.
    * - ``hrw_lane_edit``
@@ -450,18 +450,29 @@ in_hdr and in_desc buffers and the request buffers of the rule partition work th
 Staging
 -------
 
-A lane holds two messages at a time, one per slot, and the slots are used in strict alternation from slot 0
-after reset. A slot has room for 64 words and 128 descriptors. A message takes a slot only when its words and its
-descriptors can both go there, because the two streams are paired by order. Its first word and first descriptor
-are taken in the same cycle when both paths are free, so a message start costs no idle cycle.
+A lane stages up to four messages at a time. Their words share the two byte RAMs as one ring of 128 places,
+and each staged message has a record with its first place, its word count, the byte count of its last word, its
+user word and its size flags. A message takes a record when the heads of both streams are first-marked with equal
+message numbers and a record is free, because the two streams are paired by order. Its first word and first
+descriptor are taken in that cycle, so a message start costs no idle cycle. Its words then take the next places of
+the ring while any is free, and the edit frees the message's places and its record when it issues the message's
+last step. The oldest message never waits for a place, since a header has at most 64 words, so the ring cannot
+stall the edit.
 
-Words are interleaved over the two byte RAMs by word parity, and the alternation continues across messages. Word
-i of a message with start parity p goes to byte RAM ``p XOR i[0]``, row ``32s + i[5:1]`` for slot s. The start
-parity is the RAM that did not take the previous message's last stored word, and the first message after reset
-starts on RAM 0. For example, a three-word message written to RAMs 0, 1 and 0 is followed by a message that starts
-on RAM 1. A 64-word message puts 32 words in each RAM whatever its start parity, so any message fits its
-32 rows. Restarting at RAM 0 for each message would instead put all one-word messages in RAM 0, where the edit's
-reads and the ingress writes would meet on each of them.
+Place q is row ``q[6:1]`` of byte RAM ``q[0]``, so consecutive words alternate between the RAMs, across messages
+too, and the first message after reset starts on RAM 0 at place 0. For example, a three-word message at places 0
+to 2 is followed by a message that starts at place 3, on RAM 1. If every message started on RAM 0, all one-word
+messages would go there, where the edit's reads and the ingress writes would meet on each of them.
+
+The edit works on the two oldest staged messages. It calls them slots 0 and 1 by the parity of their place in
+the message order, so that it keeps its own state for two messages, and reads word i of slot s from the place
+that is the slot's first place plus i.
+
+Staging four messages is what keeps the lookups ahead of the edit. A run of 300-byte headers arrives in 10
+cycles each and is edited in 12 or 13, so the staged messages fill up, and a message's descriptors reach the fetch
+about two messages before the edit needs its rules. With two messages staged, the lookups of a message could only
+start when the edit moved on to the message before it, and a 300-byte message left about one cycle of the twelve
+for bank contention, which four busy lanes exceed.
 
 Every accepted word goes first into the one-word write buffer of its RAM, and is readable by the edit from the
 next cycle, two cycles after it was valid at the lane port. A buffer writes its RAM in any cycle in which the
@@ -471,8 +482,9 @@ for a word still in its write buffer, from the buffer.
 
 The ingress hands each descriptor to the fetch in one of two ways. It goes straight into the four-entry
 descriptor queue of the fetch when nothing is waiting in the descriptor RAM and the queue has room. It is written to the
-descriptor RAM (row ``128s + j`` for descriptor j of slot s) when the queue is full, or when older descriptors are
-still waiting in the RAM and the fetch is not reading it in that cycle. Otherwise it waits in the in_desc buffer.
+descriptor RAM at the next place of a ring of 256 when the queue is full, or when older descriptors are still
+waiting in the RAM, the fetch is not reading it in that cycle and the RAM has a free place. Otherwise it waits in
+the in_desc buffer.
 Once one descriptor has gone to the RAM, the later ones follow it there until the RAM has been read empty, so the
 order is kept. A descriptor that goes through the RAM is read back once.
 
@@ -484,8 +496,8 @@ descriptors would go through the RAM at half a field per cycle for good.
 
 The ingress also checks the size limits. Words after the 64th are dropped up to TLAST, and descriptors after the
 128th up to the next last-marked one. The descriptor marks passed on are rewritten from the descriptor's place in
-the message, so the 128th is passed as the last. Event 6 pulses once when the edit releases a slot whose message
-hit either limit.
+the message, so the 128th is passed as the last. Event 6 pulses once when the edit releases a message that hit
+either limit.
 
 Fetch
 -----
@@ -820,7 +832,7 @@ through the RAM costs two RAM cycles, a write and a read. If the port alternated
 fetch's reads, the fetch would get half a field per cycle, which is only 0.5 × 40 × 8 = 160 Gb/s for 40-byte
 fields. The backlog would then not shrink, and one egress stall would leave the lane at that rate for good.
 Because the reads of the fetch have priority whenever it can issue, the RAM delivers one field per cycle while new
-descriptors wait. The backlog is bounded by the two slots at 256 descriptors and clears in about as many cycles as
+descriptors wait. The backlog is bounded by the RAM's 256 places and clears in about as many cycles as
 it holds, after which descriptors take the direct path again. In simulation a backlog of 103 descriptors, built
 while the edit took no fields for 300 cycles, was read back in 106 cycles.
 

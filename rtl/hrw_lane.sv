@@ -94,7 +94,7 @@ module hrw_lane import hrw_pkg::*; (
   logic [SLOTS-1:0][6:0] slot_words;
   logic [SLOTS-1:0][5:0] slot_last_bytes;
   logic [SLOTS-1:0][LANE_USER_W-1:0] slot_user;
-  logic [SLOTS-1:0][CLASS_W-1:0] slot_class;
+  logic [STAGED-1:0][CLASS_W-1:0] message_class;
   logic slot_release;
   logic slot_release_slot;
   logic fld_valid;
@@ -112,14 +112,14 @@ module hrw_lane import hrw_pkg::*; (
   // ingress to fetch
   logic direct_valid;
   logic [DESC_W-1:0] direct_descriptor;
-  logic direct_slot;
+  logic [STAGED_W-1:0] direct_message;
   logic direct_ready;
   logic spill_ready;
   logic desc_rd_valid;
   logic [7:0] desc_rd_address;
   logic desc_wr_valid;
   logic [7:0] desc_wr_address;
-  logic desc_wr_last;
+  logic [STAGED_W-1:0] desc_wr_message;
 
   // events
   logic size_error_event;
@@ -164,20 +164,17 @@ module hrw_lane import hrw_pkg::*; (
     .slot_release_slot   (slot_release_slot),
     .direct_valid        (direct_valid),
     .direct_descriptor   (direct_descriptor),
-    .direct_slot         (direct_slot),
+    .direct_message      (direct_message),
     .direct_ready        (direct_ready),
     .spill_ready         (spill_ready),
     .desc_rd_valid       (desc_rd_valid),
     .desc_rd_address     (desc_rd_address),
     .desc_wr_valid       (desc_wr_valid),
     .desc_wr_address     (desc_wr_address),
-    .desc_wr_last        (desc_wr_last),
+    .desc_wr_message     (desc_wr_message),
+    .message_class       (message_class),
     .size_error_event    (size_error_event)
   );
-
-  for (genvar s = 0; s < SLOTS; s++) begin : g_slot_class
-    assign slot_class[s] = slot_user[s][HU_CLASS_LSB +: CLASS_W];
-  end
 
   hrw_lane_fetch u_fetch (
     .core_clk          (core_clk),
@@ -185,16 +182,16 @@ module hrw_lane import hrw_pkg::*; (
     .test_mode         (test_mode),
     .direct_valid      (direct_valid),
     .direct_descriptor (direct_descriptor),
-    .direct_slot       (direct_slot),
+    .direct_message    (direct_message),
     .direct_ready      (direct_ready),
     .spill_ready       (spill_ready),
     .desc_wr_valid     (desc_wr_valid),
     .desc_wr_address   (desc_wr_address),
-    .desc_wr_last      (desc_wr_last),
+    .desc_wr_message   (desc_wr_message),
     .desc_rd_valid     (desc_rd_valid),
     .desc_rd_address   (desc_rd_address),
     .desc_rd_data      (desc_ram_read_data),
-    .slot_class        (slot_class),
+    .message_class     (message_class),
     .rq_valid          (rq_valid),
     .rq_ready          (rq_ready),
     .rq_key            (rq_key),

@@ -1,6 +1,7 @@
 // Lane fetch: turns descriptors into rule lookups and hands the edit one field at a time, in order.
 // Descriptors come straight from the ingress while the fetch keeps up; the ones it fell behind on are
-// read back from the descriptor RAM, each once, with priority over new writes so that a backlog clears.
+// read back from the descriptor RAM in order, each once, with priority over new writes so that a backlog
+// clears.
 // A lookup is issued only while the 12-entry result buffer has room; the tag is the entry, responses
 // may return in any order, and fields leave the buffer in issue order.
 module hrw_lane_fetch import hrw_pkg::*; (
@@ -11,16 +12,16 @@ module hrw_lane_fetch import hrw_pkg::*; (
   // descriptors from the ingress
   input  logic direct_valid,
   input  logic [DESC_W-1:0] direct_descriptor,
-  input  logic direct_slot,
+  input  logic [STAGED_W-1:0] direct_message,
   output logic direct_ready,
   output logic spill_ready,
   input  logic desc_wr_valid,
   input  logic [7:0] desc_wr_address,
-  input  logic desc_wr_last,
+  input  logic [STAGED_W-1:0] desc_wr_message,
   output logic desc_rd_valid,
   output logic [7:0] desc_rd_address,
   input  logic [DESC_W-1:0] desc_rd_data,
-  input  logic [SLOTS-1:0][CLASS_W-1:0] slot_class,
+  input  logic [STAGED-1:0][CLASS_W-1:0] message_class,
 
   // rule lookups
   output logic [RULE_LOOKUPS-1:0] rq_valid,
@@ -51,62 +52,47 @@ module hrw_lane_fetch import hrw_pkg::*; (
 );
 
   localparam int QUEUE_DEPTH = 4;
-  localparam int QUEUE_W = 1 + DESC_W;
+  localparam int QUEUE_W = STAGED_W + DESC_W;
   localparam int RL = RULE_LOOKUPS;
   localparam int KEPT_RULE_W = RULE_W - 32;
   localparam logic [TAG_W-1:0] LAST_TAG = TAG_W'(RESULT_ENTRIES - 1);
 
   // Descriptor RAM backlog. The run of descriptors written to the RAM is contiguous in message order,
-  // so one read address follows it; the last descriptor of each slot is remembered to step to the
-  // other slot without waiting for the read data.
+  // so one read address follows it, and the message of the data read is counted on at each last mark.
   logic [8:0] unread;
   logic [7:0] read_address;
-  logic [SLOTS-1:0] end_known;
-  logic [SLOTS-1:0][6:0] end_index;
+  logic [STAGED_W-1:0] read_message;
   logic read_in_flight;
-  logic read_slot;
   logic [2:0] queue_count;
   logic read_now;
-  logic read_at_end;
 
   assign read_now = unread != '0 && ({1'b0, queue_count} + {3'b0, read_in_flight}) < 4'(QUEUE_DEPTH);
   assign direct_ready = unread == '0 && !read_in_flight && queue_count < 3'(QUEUE_DEPTH);
 
   // A descriptor waits out the cycle in which the last backlog read is in flight rather than going to
   // the RAM, or every descriptor would go through the RAM at half rate for good.
-  assign spill_ready = !read_now && (unread != '0 || queue_count == 3'(QUEUE_DEPTH));
+  assign spill_ready = !read_now && unread != 9'(RING_DESCS) && (unread != '0 || queue_count == 3'(QUEUE_DEPTH));
   assign desc_rd_valid = read_now;
   assign desc_rd_address = read_address;
-  assign read_at_end = end_known[read_address[7]] && end_index[read_address[7]] == read_address[6:0];
 
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
       unread <= '0;
       read_address <= '0;
-      end_known <= '0;
-      end_index <= '0;
+      read_message <= '0;
       read_in_flight <= 1'b0;
-      read_slot <= 1'b0;
     end else begin
       read_in_flight <= read_now;
-      read_slot <= read_address[7];
-      if (desc_wr_valid) begin
-        unread <= unread + 1'b1;
-        if (unread == '0) begin
-          read_address <= desc_wr_address;
-        end
-        if (desc_wr_last) begin
-          end_known[desc_wr_address[7]] <= 1'b1;
-          end_index[desc_wr_address[7]] <= desc_wr_address[6:0];
-        end
-      end
-      if (read_now) begin
-        unread <= unread - 1'b1;
-        if (read_at_end) begin
-          read_address <= {!read_address[7], 7'd0};
-          end_known[read_address[7]] <= 1'b0;
-        end else begin
+      unread <= unread + 9'(desc_wr_valid) - 9'(read_now);
+      if (desc_wr_valid && unread == '0) begin
+        read_address <= desc_wr_address;
+        read_message <= desc_wr_message;
+      end else begin
+        if (read_now) begin
           read_address <= read_address + 1'b1;
+        end
+        if (read_in_flight && desc_rd_data[D_LAST]) begin
+          read_message <= read_message + 1'b1;
         end
       end
     end
@@ -127,7 +113,7 @@ module hrw_lane_fetch import hrw_pkg::*; (
 
   // RAM read data is good only in the cycle after the read and goes straight into the queue
   assign queue_push = read_in_flight || direct_valid;
-  assign queue_push_data = read_in_flight ? {read_slot, desc_rd_data} : {direct_slot, direct_descriptor};
+  assign queue_push_data = read_in_flight ? {read_message, desc_rd_data} : {direct_message, direct_descriptor};
   assign queue_head = queue_entries[queue_read];
   assign queue_head_valid = queue_count != '0;
 
@@ -167,15 +153,15 @@ module hrw_lane_fetch import hrw_pkg::*; (
   end
 
   // head descriptor
-  logic head_slot;
+  logic [STAGED_W-1:0] head_message;
   logic [DESC_W-1:0] head_descriptor;
   logic head_null;
   logic [CLASS_W-1:0] head_class;
   logic [KEY_W-1:0] head_key;
 
-  assign {head_slot, head_descriptor} = queue_head;
+  assign {head_message, head_descriptor} = queue_head;
   assign head_null = head_descriptor[D_LENGTH_LSB +: POS_W] == '0;
-  assign head_class = slot_class[head_slot];
+  assign head_class = message_class[head_message];
   assign head_key = {head_class, head_descriptor[D_FIELD_LSB +: FIELD_W]};
 
   // rule port choice, from the registered copy of each port's ready
@@ -527,7 +513,7 @@ module hrw_lane_fetch import hrw_pkg::*; (
       assert (!(desc_wr_valid && read_now)) else $error("hrw_lane_fetch: descriptor RAM write during a read");
       assert (!(desc_wr_valid && !spill_ready))
         else $error("hrw_lane_fetch: descriptor RAM write while not allowed");
-      assert (!(desc_wr_valid && unread == 9'(SLOTS * SLOT_DESCS)))
+      assert (!(desc_wr_valid && unread == 9'(RING_DESCS)))
         else $error("hrw_lane_fetch: descriptor RAM backlog overflow");
       assert (!(issue && !ring_free)) else $error("hrw_lane_fetch: result buffer overflow");
       assert (!(issue && outstanding[allocate_tag])) else $error("hrw_lane_fetch: tag reused while outstanding");

@@ -1,8 +1,9 @@
-// Lane ingress: stages header words and descriptors into two message slots.
+// Lane ingress: stages the header words and descriptors of up to four messages.
 // The two streams are paired by message at every message start, which also realigns them by message
-// number after a reset. Words alternate between the two byte RAMs, continuing across messages, and each
-// RAM has a one-word write buffer so that edit reads always win. Descriptors go straight to the fetch
-// while it keeps up and into the descriptor RAM otherwise.
+// number after a reset. Words fill a ring of 128 places that alternates between the two byte RAMs, and
+// each RAM has a one-word write buffer so that edit reads always win. Descriptors go straight to the fetch
+// while it keeps up and into the descriptor RAM, also used as a ring, otherwise. The edit sees the two
+// oldest messages as its slots, the slot being the parity of the message's place in the order.
 module hrw_lane_ingress import hrw_pkg::*; (
   input  logic core_clk,
   input  logic rst_n,
@@ -46,29 +47,28 @@ module hrw_lane_ingress import hrw_pkg::*; (
   output logic [SLOTS-1:0] slot_size_error,
   output logic [SLOTS-1:0][6:0] slot_words,
   output logic [SLOTS-1:0][5:0] slot_last_bytes,
-  // Each slot's user word is written on its own gated clock.
-  /* verilator lint_off MULTIDRIVEN */
   output logic [SLOTS-1:0][LANE_USER_W-1:0] slot_user,
-  /* verilator lint_on MULTIDRIVEN */
   input  logic slot_release,
   input  logic slot_release_slot,
 
   // descriptors to the fetch
   output logic direct_valid,
   output logic [DESC_W-1:0] direct_descriptor,
-  output logic direct_slot,
+  output logic [STAGED_W-1:0] direct_message,
   input  logic direct_ready,
   input  logic spill_ready,
   input  logic desc_rd_valid,
   input  logic [7:0] desc_rd_address,
   output logic desc_wr_valid,
   output logic [7:0] desc_wr_address,
-  output logic desc_wr_last,
+  output logic [STAGED_W-1:0] desc_wr_message,
+  output logic [STAGED-1:0][CLASS_W-1:0] message_class,
 
   output logic size_error_event
 );
 
   localparam int HDR_ENTRY_W = LANE_USER_W + 1 + KEEP_W + DATA_W;
+  localparam int PLACE_W = $clog2(RING_WORDS);
 
   typedef enum logic [1:0] {
     STREAM_HUNT,
@@ -136,19 +136,30 @@ module hrw_lane_ingress import hrw_pkg::*; (
 
   assign {hdr_user, hdr_last, hdr_keep, hdr_data} = hdr_entry;
 
-  // stream and slot state
+  // stream and message state
   stream_state_e word_state;
   stream_state_e desc_state;
-  logic word_slot;
+  logic [STAGED_W-1:0] word_message;
   logic [5:0] word_index;
-  logic word_parity;
-  logic desc_slot;
+  logic [STAGED_W-1:0] desc_message;
   logic [6:0] desc_index;
-  logic next_slot;
-  logic last_ram;
-  logic [SLOTS-1:0] slot_taken;
-  logic [SLOTS-1:0] slot_parity;
-  logic [SLOTS-1:0] desc_overflow;
+  logic [STAGED_W-1:0] next_message;
+  logic [STAGED_W-1:0] oldest;
+  logic [STAGED_W:0] staged;
+  logic [PLACE_W-1:0] write_place;
+  logic [PLACE_W:0] ring_used;
+  logic [7:0] desc_write_place;
+  logic [STAGED-1:0] message_valid;
+  logic [STAGED-1:0] message_done;
+  logic [STAGED-1:0] message_size_error;
+  logic [STAGED-1:0] desc_overflow;
+  logic [STAGED-1:0][6:0] message_words;
+  logic [STAGED-1:0][5:0] message_last_bytes;
+  logic [STAGED-1:0][PLACE_W-1:0] message_base;
+  // Each message's user word is written on its own gated clock.
+  /* verilator lint_off MULTIDRIVEN */
+  logic [STAGED-1:0][LANE_USER_W-1:0] message_user;
+  /* verilator lint_on MULTIDRIVEN */
 
   // message start
   logic hdr_first;
@@ -169,7 +180,7 @@ module hrw_lane_ingress import hrw_pkg::*; (
 
   assign heads_at_start = hdr_valid && desc_valid && hdr_first && desc_first
                        && word_state == STREAM_HUNT && desc_state == STREAM_HUNT;
-  assign start = heads_at_start && number_gap == 2'd0 && !slot_taken[next_slot];
+  assign start = heads_at_start && number_gap == 2'd0 && staged != (STAGED_W + 1)'(STAGED);
 
   // The stream that is behind loses its first item and hunts for the next first mark. The streams
   // can be two messages apart only when one of them was cut in mid-message, and that one is ahead.
@@ -182,32 +193,48 @@ module hrw_lane_ingress import hrw_pkg::*; (
   assign drop_desc_message = heads_at_start
                           && (number_gap == 2'd3 || (number_gap == 2'd2 && !desc_ahead_by_two));
 
+  // The edit's slot s is the older of the two oldest messages when that one's parity is s.
+  function automatic logic [STAGED_W-1:0] slot_message(input logic [STAGED_W-1:0] first, input logic s);
+    return first + STAGED_W'(s ^ first[0]);
+  endfunction
+
   // word placement
   logic word_active;
-  logic word_slot_now;
+  logic [STAGED_W-1:0] word_message_now;
   logic [5:0] word_index_now;
-  logic word_parity_now;
   logic word_ram;
   logic [5:0] word_row;
   logic word_final;
+  logic ring_room;
   logic word_store;
   logic word_drop;
 
   assign word_active = word_state == STREAM_STORE || start;
-  assign word_slot_now = (word_state == STREAM_STORE) ? word_slot : next_slot;
+  assign word_message_now = (word_state == STREAM_STORE) ? word_message : next_message;
   assign word_index_now = (word_state == STREAM_STORE) ? word_index : 6'd0;
-  assign word_parity_now = (word_state == STREAM_STORE) ? word_parity : !last_ram;
-  assign word_ram = word_parity_now ^ word_index_now[0];
-  assign word_row = {word_slot_now, word_index_now[5:1]};
+  assign word_ram = write_place[0];
+  assign word_row = write_place[PLACE_W-1:1];
   assign word_final = hdr_last || word_index_now == 6'(SLOT_WORDS - 1);
+  assign ring_room = ring_used != (PLACE_W + 1)'(RING_WORDS);
 
   // edit reads
+  // The slots' first places are copied a cycle late. A message's place is set when it starts and the edit
+  // reads it only after its view of the slot has shown a stored word, which is later still.
+  logic [SLOTS-1:0][PLACE_W-1:0] slot_base;
+  logic [PLACE_W-1:0] read_place;
   logic read_ram;
   logic [5:0] read_row;
   logic [1:0] ram_read;
 
-  assign read_ram = slot_parity[word_rd_slot] ^ word_rd_index[0];
-  assign read_row = {word_rd_slot, word_rd_index[5:1]};
+  always_ff @(posedge core_clk) begin
+    for (int s = 0; s < SLOTS; s++) begin
+      slot_base[s] <= message_base[slot_message(oldest, 1'(s))];
+    end
+  end
+
+  assign read_place = slot_base[word_rd_slot] + PLACE_W'(word_rd_index);
+  assign read_ram = read_place[0];
+  assign read_row = read_place[PLACE_W-1:1];
   assign ram_read[0] = word_rd_valid && !read_ram;
   assign ram_read[1] = word_rd_valid && read_ram;
 
@@ -230,7 +257,7 @@ module hrw_lane_ingress import hrw_pkg::*; (
     assign byte_ram_write_data[k] = buffer_data[k];
   end
 
-  assign word_store = word_active && hdr_valid && buffer_free[word_ram];
+  assign word_store = word_active && hdr_valid && ring_room && buffer_free[word_ram];
   assign word_drop = hdr_valid && (word_state == STREAM_DROP
                                    || (word_state == STREAM_HUNT && !hdr_first)
                                    || drop_word_message);
@@ -304,22 +331,20 @@ module hrw_lane_ingress import hrw_pkg::*; (
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
       word_state <= STREAM_HUNT;
-      word_slot <= 1'b0;
+      word_message <= '0;
       word_index <= '0;
-      word_parity <= 1'b0;
-      last_ram <= 1'b1;
+      write_place <= '0;
     end else begin
       if (start) begin
         word_state <= STREAM_STORE;
-        word_slot <= next_slot;
+        word_message <= next_message;
         word_index <= '0;
-        word_parity <= !last_ram;
       end
       if (word_store) begin
         word_index <= word_index_now + 1'b1;
+        write_place <= write_place + 1'b1;
         if (word_final) begin
           word_state <= hdr_last ? STREAM_HUNT : STREAM_DROP;
-          last_ram <= word_ram;
         end
       end
       if (word_state == STREAM_DROP && hdr_valid && hdr_last) begin
@@ -349,7 +374,7 @@ module hrw_lane_ingress import hrw_pkg::*; (
 
   // descriptor placement
   logic desc_active;
-  logic desc_slot_now;
+  logic [STAGED_W-1:0] desc_message_now;
   logic [6:0] desc_index_now;
   logic desc_final;
   logic desc_limit;
@@ -359,7 +384,7 @@ module hrw_lane_ingress import hrw_pkg::*; (
   logic desc_drop;
 
   assign desc_active = desc_state == STREAM_STORE || start;
-  assign desc_slot_now = (desc_state == STREAM_STORE) ? desc_slot : next_slot;
+  assign desc_message_now = (desc_state == STREAM_STORE) ? desc_message : next_message;
   assign desc_index_now = (desc_state == STREAM_STORE) ? desc_index : 7'd0;
   assign desc_limit = desc_index_now == 7'(SLOT_DESCS - 1) && !desc_head[D_LAST];
   assign desc_final = desc_head[D_LAST] || desc_limit;
@@ -383,10 +408,10 @@ module hrw_lane_ingress import hrw_pkg::*; (
 
   assign direct_valid = desc_take && direct_ready;
   assign direct_descriptor = desc_staged;
-  assign direct_slot = desc_slot_now;
+  assign direct_message = desc_message_now;
   assign desc_wr_valid = desc_to_ram;
-  assign desc_wr_address = {desc_slot_now, desc_index_now};
-  assign desc_wr_last = desc_final;
+  assign desc_wr_address = desc_write_place;
+  assign desc_wr_message = desc_message_now;
 
   // Fetch reads always win the single port, and the staged descriptor waits meanwhile.
   assign desc_ram_enable = desc_rd_valid || desc_to_ram;
@@ -398,13 +423,17 @@ module hrw_lane_ingress import hrw_pkg::*; (
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
       desc_state <= STREAM_HUNT;
-      desc_slot <= 1'b0;
+      desc_message <= '0;
       desc_index <= '0;
+      desc_write_place <= '0;
     end else begin
       if (start) begin
         desc_state <= STREAM_STORE;
-        desc_slot <= next_slot;
+        desc_message <= next_message;
         desc_index <= '0;
+      end
+      if (desc_to_ram) begin
+        desc_write_place <= desc_write_place + 1'b1;
       end
       if (desc_take) begin
         desc_index <= desc_index_now + 1'b1;
@@ -418,64 +447,87 @@ module hrw_lane_ingress import hrw_pkg::*; (
     end
   end
 
-  // slot status
+  // message status
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
-      next_slot <= 1'b0;
-      slot_taken <= '0;
-      slot_parity <= '0;
-      slot_valid <= '0;
-      slot_done <= '0;
-      slot_size_error <= '0;
+      next_message <= '0;
+      oldest <= '0;
+      staged <= '0;
+      ring_used <= '0;
+      message_valid <= '0;
+      message_done <= '0;
+      message_size_error <= '0;
       desc_overflow <= '0;
-      slot_words <= '0;
+      message_words <= '0;
     end else begin
+      staged <= staged + (STAGED_W + 1)'(start) - (STAGED_W + 1)'(slot_release);
+      ring_used <= ring_used + (PLACE_W + 1)'(word_store)
+                 - (slot_release ? (PLACE_W + 1)'(message_words[oldest]) : '0);
       if (start) begin
-        next_slot <= !next_slot;
-        slot_taken[next_slot] <= 1'b1;
-        slot_parity[next_slot] <= !last_ram;
+        next_message <= next_message + 1'b1;
       end
       if (word_store) begin
-        slot_valid[word_slot_now] <= 1'b1;
-        slot_words[word_slot_now] <= {1'b0, word_index_now} + 1'b1;
+        message_valid[word_message_now] <= 1'b1;
+        message_words[word_message_now] <= {1'b0, word_index_now} + 1'b1;
         if (word_final) begin
-          slot_done[word_slot_now] <= 1'b1;
-          slot_size_error[word_slot_now] <= !hdr_last;
+          message_done[word_message_now] <= 1'b1;
+          message_size_error[word_message_now] <= !hdr_last;
         end
       end
       if (desc_take && desc_limit) begin
-        desc_overflow[desc_slot_now] <= 1'b1;
+        desc_overflow[desc_message_now] <= 1'b1;
       end
       if (slot_release) begin
-        slot_taken[slot_release_slot] <= 1'b0;
-        slot_valid[slot_release_slot] <= 1'b0;
-        slot_done[slot_release_slot] <= 1'b0;
-        slot_size_error[slot_release_slot] <= 1'b0;
-        desc_overflow[slot_release_slot] <= 1'b0;
-        slot_words[slot_release_slot] <= '0;
+        oldest <= oldest + 1'b1;
+        message_valid[oldest] <= 1'b0;
+        message_done[oldest] <= 1'b0;
+        message_size_error[oldest] <= 1'b0;
+        desc_overflow[oldest] <= 1'b0;
+        message_words[oldest] <= '0;
       end
     end
   end
 
-  logic [SLOTS-1:0] user_clk;
+  always_ff @(posedge core_clk) begin
+    if (start) begin
+      message_base[next_message] <= write_place;
+    end
+  end
 
-  for (genvar s = 0; s < SLOTS; s++) begin : g_slot_user
+  logic [STAGED-1:0] user_clk;
+
+  for (genvar m = 0; m < STAGED; m++) begin : g_message_user
     hrw_clock_gate u_gate (
       .clk       (core_clk),
-      .enable    (start && next_slot == 1'(s)),
+      .enable    (start && next_message == STAGED_W'(m)),
       .test_mode (test_mode),
-      .gated_clk (user_clk[s])
+      .gated_clk (user_clk[m])
     );
 
-    always_ff @(posedge user_clk[s]) begin
-      slot_user[s] <= hdr_user;
+    always_ff @(posedge user_clk[m]) begin
+      message_user[m] <= hdr_user;
     end
+
+    assign message_class[m] = message_user[m][HU_CLASS_LSB +: CLASS_W];
   end
 
   always_ff @(posedge core_clk) begin
     if (word_store && word_final) begin
-      slot_last_bytes[word_slot_now] <= hdr_last ? keep_bytes(hdr_keep) : 6'(DATA_BYTES);
+      message_last_bytes[word_message_now] <= hdr_last ? keep_bytes(hdr_keep) : 6'(DATA_BYTES);
     end
+  end
+
+  // the edit's two slots
+  for (genvar s = 0; s < SLOTS; s++) begin : g_slot
+    logic [STAGED_W-1:0] message;
+
+    assign message = slot_message(oldest, 1'(s));
+    assign slot_valid[s] = message_valid[message];
+    assign slot_done[s] = message_done[message];
+    assign slot_size_error[s] = message_size_error[message];
+    assign slot_words[s] = message_words[message];
+    assign slot_last_bytes[s] = message_last_bytes[message];
+    assign slot_user[s] = message_user[message];
   end
 
   // one size error event per message, whichever limit it broke
@@ -483,7 +535,7 @@ module hrw_lane_ingress import hrw_pkg::*; (
     if (!rst_n) begin
       size_error_event <= 1'b0;
     end else begin
-      size_error_event <= slot_release && (slot_size_error[slot_release_slot] || desc_overflow[slot_release_slot]);
+      size_error_event <= slot_release && (message_size_error[oldest] || desc_overflow[oldest]);
     end
   end
 
@@ -493,15 +545,19 @@ module hrw_lane_ingress import hrw_pkg::*; (
       assert (!(word_store && !buffer_free[word_ram])) else $error("hrw_lane_ingress: write buffer overrun");
       assert (!(desc_to_ram && desc_rd_valid))
         else $error("hrw_lane_ingress: descriptor RAM write during a read");
-      assert (!(slot_release && !slot_valid[slot_release_slot]))
-        else $error("hrw_lane_ingress: release of an empty slot");
+      assert (!(slot_release && !message_done[oldest]))
+        else $error("hrw_lane_ingress: release of a message not stored whole");
+      assert (!(slot_release && slot_release_slot != oldest[0]))
+        else $error("hrw_lane_ingress: release out of message order");
+      assert (!(slot_release && staged == '0)) else $error("hrw_lane_ingress: release with no message staged");
+      assert (!(word_store && !ring_room)) else $error("hrw_lane_ingress: word ring overrun");
+      assert (!(word_rd_valid && slot_base[word_rd_slot] != message_base[slot_message(oldest, word_rd_slot)]))
+        else $error("hrw_lane_ingress: read from a stale slot place");
       assert (!(word_rd_valid && !slot_valid[word_rd_slot])) else $error("hrw_lane_ingress: read of an empty slot");
       assert (!(word_rd_valid && {1'b0, word_rd_index} >= slot_words[word_rd_slot]))
         else $error("hrw_lane_ingress: read of a word not yet stored");
-      assert (!(word_store && slot_done[word_slot_now]))
-        else $error("hrw_lane_ingress: word after the last one of its slot");
-      assert (!(start && slot_release && slot_release_slot == next_slot))
-        else $error("hrw_lane_ingress: slot started while released");
+      assert (!(word_store && message_done[word_message_now]))
+        else $error("hrw_lane_ingress: word after the last one of its message");
     end
   end
 

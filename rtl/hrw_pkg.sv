@@ -39,10 +39,14 @@ package hrw_pkg;
   localparam int POS_W = 11;
   localparam int FIELD_W = 6;
 
-  // message slots
+  // staging
+  localparam int STAGED = 4;
+  localparam int STAGED_W = $clog2(STAGED);
   localparam int SLOTS = 2;
   localparam int SLOT_WORDS = 64;
   localparam int SLOT_DESCS = 128;
+  localparam int RING_WORDS = 128;
+  localparam int RING_DESCS = 256;
 
   // rule lookup
   localparam int CLASS_W = 4;
