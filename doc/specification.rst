@@ -454,10 +454,11 @@ A lane stages up to four messages at a time. Their words share the two byte RAMs
 and each staged message has a record with its first place, its word count, the byte count of its last word, its
 user word and its size flags. A message takes a record when the heads of both streams are first-marked with equal
 message numbers and a record is free, because the two streams are paired by order. Its first word and first
-descriptor are taken in that cycle, so a message start costs no idle cycle. Its words then take the next places of
-the ring while any is free, and the edit frees the message's places and its record when it issues the message's
-last step. The oldest message never waits for a place, since a header has at most 64 words, so the ring cannot
-stall the edit.
+descriptor are taken in that cycle when a place of the ring and the descriptor path are free, so a message start
+costs no idle cycle. Its words then take the next places of the ring while any is free, and a word waits while
+none is. The edit frees the message's places and its record when it issues the message's last step, the one that
+flushes its output window. The oldest message never waits for a place, since a header has at most 64 words and no
+later message has a place while the oldest is still stored, so the ring cannot stall the edit.
 
 Place q is row ``q[6:1]`` of byte RAM ``q[0]``, so consecutive words alternate between the RAMs, across messages
 too, and the first message after reset starts on RAM 0 at place 0. For example, a three-word message at places 0
@@ -466,7 +467,10 @@ messages would go there, where the edit's reads and the ingress writes would mee
 
 The edit works on the two oldest staged messages. It calls them slots 0 and 1 by the parity of their place in
 the message order, so that it keeps its own state for two messages, and reads word i of slot s from the place
-that is the slot's first place plus i.
+that is the slot's first place plus i. It takes the fields of a message only while fewer than two earlier
+messages have all their fields in and some steps still to issue, so the fields of a third message wait in the
+fetch's result buffer. A step carries what it needs of its message (the user word, the error bit and the last
+word's byte count) down the pipeline, so nothing after the planner reads a record that may already be freed.
 
 Staging four messages is what keeps the lookups ahead of the edit. A run of 300-byte headers arrives in 10
 cycles each and is edited in 12 or 13, so the staged messages fill up, and a message's descriptors reach the fetch
@@ -482,9 +486,11 @@ for a word still in its write buffer, from the buffer.
 
 The ingress hands each descriptor to the fetch in one of two ways. It goes straight into the four-entry
 descriptor queue of the fetch when nothing is waiting in the descriptor RAM and the queue has room. It is written to the
-descriptor RAM at the next place of a ring of 256 when the queue is full, or when older descriptors are still
-waiting in the RAM, the fetch is not reading it in that cycle and the RAM has a free place. Otherwise it waits in
-the in_desc buffer.
+descriptor RAM at the next place of a ring of 256 when the RAM has a free place and the fetch is not reading it
+in that cycle, and either the queue is full or older descriptors are still waiting in the RAM. Otherwise it waits in
+the in_desc buffer. Every descriptor carries the number of its message's record into the fetch's queue, and a
+lookup takes the flow class from that record. A record is written when its message starts and is freed only after
+the message's last step, so the class stands for every lookup of the message.
 Once one descriptor has gone to the RAM, the later ones follow it there until the RAM has been read empty, so the
 order is kept. A descriptor that goes through the RAM is read back once.
 
@@ -633,7 +639,7 @@ bytes lie above the split. A segment without an insertion is one step.
      - 1 more, while the edit queue shifts
    * - jump over a deleted run
      - 1
-   * - end of message (window flush and slot release)
+   * - end of message (window flush and record release)
      - 1
    * - waiting for a stored word, for the fields that reach into a word, or for egress room
      - as long as it lasts
@@ -763,58 +769,30 @@ words with no edit, 7.1 words (about 230 bytes) with one, and 10.7 words (about 
      - 185
 
 The four_lanes run of the testbench measures the two 300-byte rows (seven fields of 42 to 48 bytes, and eight of 37
-to 41). One lane alone takes 12.0 and 13.0 cycles a message, 200.0 and 184.6 Gb/s. With every port sending, the
-lanes take only 184.6 to 186.9 Gb/s with one edit and 168.7 to 172.3 Gb/s with two (run bench-7), which is an open
-miss. A lane holds two messages, so the fields of one message must be looked up within the cycles of the message
-before it, and the path from a slot's release to the planner's first step on the next message takes 11 of the 12
-cycles of a 300-byte message with one edit. When the four lanes' lookups meet on the four banks, a lookup takes 7.7
-cycles on average and up to 14 to 22 instead of 7, and each cycle over the slack stalls the planner.
+to 41). Every lane takes 12.0 and 13.0 cycles a message, 200.0 and 184.6 Gb/s, with one lane or all four busy and at
+both values of ``RULE_LOOKUPS`` (run bench-9). These rates hold with four busy lanes only because a lane stages up
+to four messages. The lookups of a message are then issued about two messages before the edit needs them, so the
+cycles that a lookup waits for its bank when the lanes' lookups meet are hidden. With two messages staged, the
+lookups had about one cycle of slack for a 300-byte message with one edit.
 
 Short fields do not slow the edit, because kept fields cost no steps. They do raise the descriptor rate, which is
 covered below.
 
-Short messages are held back by the slots rather than by the steps. A slot is refilled only after the edit
-releases it, and the last field of a message reaches the edit about ten cycles after its descriptor arrives, so a
-lane with two slots starts a short message about every eight to nine cycles, whatever its length. A simulation of
-the whole lane, with rule responses after the uncontended six cycles and neither side stalled, gave these input
-rates:
-
-.. list-table::
-   :header-rows: 1
-   :widths: 40 30 30
-
-   * - Messages
-     - Words per cycle, all misses
-     - Words per cycle, two in three hit
-   * - 47 words, 20 fields
-     - 0.952
-     - 0.954
-   * - 30 words, 15 fields
-     - 0.926
-     - 0.919
-   * - 20 words, 10 fields
-     - 0.894
-     - 0.890
-   * - 10 words, 8 fields
-     - 0.808
-     - 0.780
-   * - 4 words, 3 fields
-     - 0.478
-     - 0.470
-
-A stream made only of short headers therefore does not reach line rate. Back-to-back headers of one to four words
-take about 8.5 to 9 cycles each, and the short-message run checks that each lane takes at least one such message in
-10 cycles. On the mixed workload the long messages carry the rate. A 100-byte and a 1,500-byte message with two
-edits each, sent in turn on one lane, take 61 cycles for 1,600 bytes, 209.8 Gb/s, and 200.2 to 205.8 Gb/s per lane
-with four lanes busy (four_lanes run, headers of 25 and 50-byte fields without a request line, run bench-7). A simulation of the edit alone on 300 to
-1,500-byte headers with one or two inserts or replacements gave 0.92 input words per cycle, or 232 Gb/s.
+Short messages are limited by the edit's cycle at the end of every message and by the steps, since four staged
+messages keep their lookups ahead. Back-to-back headers of one to three words take 3.95 to 4.00 cycles each on every
+lane with all four ports sending, and the short_messages run checks that each lane takes at least one such message
+in 10 cycles (run bench-9). A stream made only of short headers therefore does not reach line rate, and on the mixed
+workload the long messages carry the rate. A 100-byte and a 1,500-byte message with two edits each, sent in turn,
+take about the step rules' 57 cycles for 1,600 bytes: 225.9 Gb/s on one lane, and 224.2 to 225.6 Gb/s per lane
+with four lanes busy (four_lanes run, headers of 25 and 50-byte fields without a request line, run bench-9; 224.8 to
+225.9 at ``RULE_LOOKUPS`` 2). On the workload run every lane takes 224.9 to 227.2 Gb/s (run bench-9).
 
 The worst cases for the edit are dense edits. With an edit ending in every word (fields of about 32 bytes, each one
 deleted, replaced or inserted) a word takes two cycles, 0.5 words per cycle or 128 Gb/s. All-insert messages with
 fields of ``F`` bytes (``F`` of 32 or more) take ``1 + 32/F`` cycles per input word, 1.8 for 40-byte fields. The
 dense_edits run measures 95.0 cycles for a 47-word message with a replacement or an inserted line in every word
 (the step rules' 95), 94.1 with deletions alone, and 1.78 cycles a word for 40-byte fields each followed by an
-inserted line (run bench-7). The edit queue's four places keep up with this only because a place is free again
+inserted line (run bench-9). The edit queue's four places keep up with this only because a place is free again
 three cycles after its last step. With
 fields under 32 bytes a word can hold two insertion points and costs four cycles. Long deletions are cheap, since
 the whole words inside them are not visited.
@@ -1651,7 +1629,8 @@ runs are selected by plusargs:
    * - ``+test=four_lanes``
      - 300-byte headers with one edit (seven fields) and with two (eight fields), every port sending, where every
        lane must keep the Throughput table's rate, then the same on one lane, and 100 and 1,500-byte headers in turn
-       with two edits each, whose rates are printed. ``make bench-extra`` runs it.
+       with two edits each, whose rates are printed. ``make bench-extra`` runs it, and ``make bench-rl2`` at
+       ``RULE_LOOKUPS`` 2.
 
 ``FIGURE lane_gbps`` is the least of the four lanes' accepted ingress rate over the measurement window, in Gb/s,
 computed from the clock period of the run. The limit is 200.

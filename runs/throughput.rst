@@ -3,9 +3,11 @@ Throughput
 ==========
 
 Two throughput faults were found in the RTL of release 1.0 (commit c593418), and both are measured by bench runs
-that the testbench gained for them: dense_edits and four_lanes, in ``make bench-extra``. Runs bench-6 and bench-7 are ``make
-bench-extra`` on the clean checkouts of commits 0ec4b2d and 9d5fac1 that release-6 and release-7 build, with the same
-RTL and the same figures.
+that the testbench gained for them: dense_edits and four_lanes, in ``make bench-extra`` (four_lanes also in ``make
+bench-rl2``). Runs bench-6 and bench-7 are ``make bench-extra`` on the clean checkouts of commits 0ec4b2d and 9d5fac1
+that release-6 and release-7 build, with the same RTL and the same figures. Run bench-9 is ``make bench-extra``,
+``make bench-rl2`` and the workload, short_messages and backlog runs on a clean checkout of commit 480d909, whose lane
+stages four messages.
 
 Dense edits
 ===========
@@ -130,3 +132,54 @@ passed on each. Idealized models of the same copy put an upper bound on these re
 allocation alone gives about 191 Gb/s with one edit, each cycle of slack about 5 more, and three cycles of slack
 with a perfect allocation 199.1 to 199.7 and 184.2 to 184.4 Gb/s. Meeting the table with four busy lanes therefore
 needs a lane that looks further ahead than one message, which is more than a repair. The four-lane rows stay open.
+
+Four staged messages
+--------------------
+
+Commit 480d909 lets the lane stage up to four messages instead of two. The words of all staged messages share the
+two byte RAMs as one ring of 128 places, each staged message has a record (first place, words, last bytes, user word,
+size flags), and the edit sees the two oldest as its two slots by parity, so the edit itself is unchanged. The
+descriptor RAM became one ring of 256 places that takes no new descriptor when full, and each descriptor carries
+its record's number into the fetch's queue, where the lookup takes the class from the record. The lane adds 229
+synthesized cells (31,255, with 12,572 flops against 12,438). A run of 300-byte headers arrives in 10 cycles each
+and is edited in 12 or 13, so the staged messages fill up and a message's descriptors reach the fetch about two
+messages ahead of the edit.
+
+.. list-table:: Least lane of four_lanes, Gb/s at 1.0 ns, four lanes busy
+   :header-rows: 1
+   :widths: 34 12 18 18 18
+
+   * - Headers
+     - Table
+     - ``RULE_LOOKUPS`` 1, 552cb82
+     - ``RULE_LOOKUPS`` 2, 552cb82
+     - 480d909 (bench-9), both values
+   * - 300 bytes, one edit
+     - 200
+     - 184.6
+     - 193.4
+     - 200.0 (every lane)
+   * - 300 bytes, two edits
+     - 185
+     - 168.7
+     - 179.5
+     - 184.6 (every lane)
+   * - 100 and 1,500 bytes in turn, two edits each
+     -
+     - 200.2
+     -
+     - 224.2 (224.8 at 2)
+
+The 552cb82 column at ``RULE_LOOKUPS`` 2 is the four_lanes run that ``make bench-rl2`` now carries (commit 06124f7),
+on the RTL before the change, where it fails on its rate checks. With one lane busy the rates are 200.0 and 184.6
+before and after. The same checkout gives 224.9 to 227.2 Gb/s on the workload run (203.5 least lane in release-8)
+and 3.95 to 4.00 cycles a short message (about 8.5 to 9 before). The workload and short_messages runs had to queue
+more messages (160 and 400, commit 446cf2b), because their drivers ran dry inside the measurement window, which
+their own check reported. While egress was stalled in the backlog run, each port took 3 messages, 134 words and 371
+to 381 descriptors, so the descriptor RAM filled its 256 places and held the stream off, and the lanes recovered to
+223.2 to 224.3 Gb/s.
+
+Every other bench run passed on the changed RTL: the sign-off command's bench, coverage and mutants checks of the top
+and the lane (``--only lock,design,bench,coverage,mutants``), ``make bench-extra``, ``make bench-rl2`` and ``make
+bench-four-state``.
+
