@@ -67,13 +67,14 @@ model-check:
 # Bench runs beyond the twelve that the sign-off command takes: the event 0 run of design review DR-21,
 # counter_wrap, which starts the event counters near the carry into bit 20 by writing the RTL's own registers
 # (HRW_COUNTER_PRELOAD), so it runs on the RTL only, framing, deleted fields after a full last word, lookup_order,
-# a rule rewritten while the lanes look it up, and the two throughput runs of dense edits and of four busy lanes.
+# a rule rewritten while the lanes look it up, the two throughput runs of dense edits and of four busy lanes, and
+# staging, the lane's four staged messages with its word ring, records and descriptor RAM full behind a stalled egress.
 # A run with a row bench_RUN in signoff/pending is an open miss: its failure is printed as OPEN with its BENCH FAIL
 # lines and does not fail the target, while its passing does, so that the row is taken off. Every other run must
 # pass.
 BENCH_PENDING ?= signoff/pending
 BENCH_EXTRA_DIR = $(BUILD_DIR)/bench_extra
-BENCH_EXTRA_RUNS = egress_events counter_wrap framing lookup_order dense_edits four_lanes
+BENCH_EXTRA_RUNS = egress_events counter_wrap framing lookup_order dense_edits four_lanes staging
 .PHONY: bench-extra
 bench-extra:
 	@mkdir -p $(BENCH_EXTRA_DIR)
