@@ -240,3 +240,68 @@ command's list of twelve bench runs, which is full, and runs in CI through ``mak
        phase on edge 4).
      - ``+test=resets``: every stream port and the AHB port offer a transfer in every cycle around a core reset,
        an ``hresetn`` and both
+
+Review of the four-message staging
+==================================
+
+The lane's staging was changed from two fixed slots to four staged messages in a word ring (the Serifos-HRW
+specification, section Staging), to keep the Throughput table's rates with four busy lanes. The changed plan was
+reviewed in the same way, with the requirements and the plan alone. None of the six findings needed a change to the
+RTL, which already waits or carries the data that the cases ask for; five needed the plan's wording or figures put
+right. The faulty copies named below were scratch copies of the RTL, built with the bench and not kept.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-23
+     - A clear holds every lookup, so the edit waits at word 0 of a 64-word message, and a second 64-word message
+       fills the ring. The plan let a third message take its first word at its start, into the place of the
+       first message's word 0.
+     - high
+     - The RTL stores a word only into a free place, so the third message takes its record and its first word
+       waits. The plan now says that a start takes its first items when a place and the descriptor path are free.
+     - ``+test=staging``, ring full: each port takes 134 words of 8 messages while stalled; a copy whose ring never
+       reports full fails it, and ``+test=backlog``
+   * - DR-24
+     - With the queue full and 256 descriptors waiting, a descriptor is written over the oldest unread one, since
+       the plan tested the RAM's free place only on its second branch.
+     - high
+     - The RTL tests the free place for every write. The plan's sentence is rewritten.
+     - ``+test=staging``, descriptor RAM full (335 to 363 descriptors taken while stalled); a copy that writes
+       with 256 unread fails it, while ``+test=backlog`` and ``+test=random`` pass
+   * - DR-25
+     - The fetch runs two messages ahead, and the edit names messages only by slot parity, so the fields of the
+       third staged message could be checked against the first message's fields.
+     - high
+     - The edit takes the fields of a message only while fewer than two earlier messages have all their fields
+       and some steps still to come, so a third message's fields wait in the result buffer. The plan now says so.
+     - ``+test=four_lanes`` and ``+test=short_messages``, where the fetch runs ahead, every output checked against
+       the model
+   * - DR-26
+     - The plan gave the fetch no class for a lookup two messages ahead of the edit, and a class read by slot
+       parity would give a later message the rules of the message in edit.
+     - high
+     - The RTL carries each descriptor's record number into the fetch's queue and reads the class from the record,
+       which stays until the message's last step. The plan now says so.
+     - ``+test=staging`` and ``+test=random``: a copy that reads the next record's class fails both
+   * - DR-27
+     - A cycle after a release the slot names the next-but-one message, so steps still in the pipeline that read
+       the user word, the last byte count or the size flags by slot would send the wrong message's data.
+     - medium
+     - The steps carry the user word, the error bit and the last word's byte count from the planner, and event 6
+       is taken from the record as it is freed. The plan now says so.
+     - ``+test=malformed`` (size errors and event 6) and ``+test=staging`` (every length, cut headers)
+   * - DR-28
+     - The Throughput section still gave the two-slot figures: a short message every 8.5 to 9 cycles, a table of
+       input rates, and the 11 of 12 cycles from a slot's release to the next message's first step.
+     - medium
+     - Rewritten from run bench-9 on the changed RTL: 200.0 and 184.6 Gb/s on every lane with four busy, at both
+       values of ``RULE_LOOKUPS``, and 3.95 to 4.00 cycles a short message.
+     - ``+test=four_lanes`` (``make bench-extra`` and ``make bench-rl2``), ``+test=short_messages``
+

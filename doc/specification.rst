@@ -1631,6 +1631,12 @@ runs are selected by plusargs:
        lane must keep the Throughput table's rate, then the same on one lane, and 100 and 1,500-byte headers in turn
        with two edits each, whose rates are printed. ``make bench-extra`` runs it, and ``make bench-rl2`` at
        ``RULE_LOOKUPS`` 2.
+   * - ``+test=staging``
+     - the lane's four staged messages: 240 messages a port of 1 to 64 words (some cut) with egress stalled and
+       released at random, so that the word ring wraps with starts on both RAMs, then behind a stalled egress two
+       64-word messages that fill the ring, one-word messages until four are staged, and messages of 100 to 131
+       short fields that fill the descriptor RAM, each with the words, messages and descriptors that a port may
+       take while stalled. ``make bench-extra`` runs it.
 
 ``FIGURE lane_gbps`` is the least of the four lanes' accepted ingress rate over the measurement window, in Gb/s,
 computed from the clock period of the run. The limit is 200.
