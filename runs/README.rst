@@ -1231,3 +1231,75 @@ the named commit, with ``ECO_BASE`` set to copies of the base layouts that commi
      -
      -
      - release
+   * - four-lanes-rl2-0
+     - 06124f7
+     - all
+     - ``make bench-rl2`` with four_lanes added, on the RTL of 552cb82: four_lanes fails its rate checks, least lane 193.4 Gb/s with one edit and 179.5 with two, four lanes busy (200.0 and 184.6 with one lane)
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - throughput
+   * - stage-lane-1
+     - 480d909
+     - hrw_lane
+     - ``make abstract-hrw_lane`` on the working tree with the four-message staging: 31,255 synthesized cells (12,572 flops), no routing marker, utilization 49.73% (``make physical-checks-hrw_lane``); the revision round swaps no cell (+55.4 ps at 961.5 ps)
+     - +70.8
+     - 0
+     - +9.9
+     -
+     - 0
+     - 33,727 placed, 37,646 routed
+     - 21,426
+     - throughput
+   * - stage-top-1
+     - 480d909
+     - hrw_top
+     - ``make final-hrw_top`` on the new lane's views, placement density 0.42: the last hold repair adds 5,822 buffers and routes with no marker; the revision round swaps no cell (+37.0 ps at 961.5 ps)
+     - +56.2
+     - 0
+     - +10.0
+     -
+     - 0
+     - 35,006 placed, 54,423 routed
+     - 137,923
+     - throughput
+   * - bench-9
+     - 480d909
+     - all
+     - ``make bench-extra``, ``make bench-rl2`` and the workload, short_messages and backlog runs on a clean checkout: four_lanes 200.0 and 184.6 Gb/s on every lane with four busy, at both values of ``RULE_LOOKUPS``; workload 224.9 to 227.2 Gb/s; 3.95 to 4.00 cycles a short message; every run passes
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - throughput
+   * - staging-faults-1
+     - c6b9191
+     - hrw_lane
+     - ``+test=staging`` on three scratch copies of the RTL: a ring that never reports full fails cases 1 and 2 (``+test=backlog`` also fails), a descriptor RAM that takes a write with 256 unread fails case 4 only (backlog and random pass), and a class read from the next record fails every case (backlog and random too)
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - throughput
+   * - record-9
+     - c9b1611
+     - all six
+     - ``signoff run signoff/LEVEL.toml --record`` on the stage-lane-1 and stage-top-1 layouts and their revisions, to renew ``runs/signoff.csv`` (the bench figure moved from 203.5 to 224.9 Gb/s at every level): hrw_lane, hrw_rules and hrw_top SIGNOFF PASS with 28, 28 and 29 checks (record not applicable while recording); every revision open on the frozen refusal and the change-share goal, the top's also on levels; top setup +56.9 ps, hold +10.0 ps, 169.3 mW; revisions +56.2, +26.5 and +37.6 ps at 961.5 ps
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - release
