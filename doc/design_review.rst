@@ -5,11 +5,11 @@ Serifos-HRW design review
 The architecture plan was reviewed before the RTL, and a second review of the fixed plan looked again at the reset,
 steering and throughput rules that the fixes had added. Each finding below came with a failing case, and each is
 fixed in the design that the Serifos-HRW specification describes. The last column names the bench run, check or
-flow run that covers it at the release commit 3cdfc34. Bench runs are named by their plusargs. The twelve runs of
-the sign-off command's list passed in its bench check at every level in the release run release-8 (``make
-signoff`` on a clean checkout of that commit), and again in four-state simulation in CI; the runs beyond that list
-pass in ``make bench-extra``, but ``+test=four_lanes``, which stands open in ``signoff/pending``. CI runs it, and
-run bench-7 ran it on the checkout of release-7, whose RTL and testbench the release commit carries unchanged.
+flow run that covers it at the release commit 1877b05. Bench runs are named by their plusargs. The twelve runs of
+the sign-off command's list passed in its bench check at every level in the release run release-9 (``make
+signoff`` on a clean checkout of that commit), and again in four-state simulation in CI. The runs beyond that list
+pass in ``make bench-extra`` and ``make bench-rl2``, which CI runs, and run bench-9 ran them on commit 480d909,
+whose RTL the release commit carries.
 
 First review
 ============
@@ -89,19 +89,18 @@ First review
      - The rule partition's macro column (271 um) is taller than the partition that two 130 um lanes allow.
      - high
      - A rule partition about 290 um tall and lanes about 141 um tall, with the widths set from the areas.
-     - ``make check-floorplan-LEVEL`` on each placed partition of release-7 (release-8 builds the same
-       partitions byte for byte), and the outlines in the
-       specification (section Outlines)
+     - ``make check-floorplan-LEVEL`` on the placed rule partition of release-7 (release-9 builds it byte for
+       byte) and, in CI, on the placed lane of the release commit, and the outlines in the specification (section
+       Outlines)
    * - DR-11
      - The 700 crossover nets between the two lanes of a side must pass in the side strip, which has 580 usable
        tracks at 12 um.
      - high
      - Side strips of about 22 um, and the second lane of each side mirrored so that the ingress pin groups
        face each other.
-     - The top's routing in release-8: at global route 5,863 gcell edges of the whole top over their adjusted
-       capacity by 7,042 tracks in all, every one with free tracks left, and no marker after detailed routing.
-       The sign-off command's routing, drc and lvs checks pass; the top is placed at a density of 0.42, which
-       leaves room in the north strip for the last hold repair's cells (``runs/release.rst``). First seen in run top-route-5
+     - The top's routing in release-9: no marker after detailed routing, and the sign-off command's routing, drc
+       and lvs checks pass; the top is placed at a density of 0.42, which leaves room in the north strip for the
+       last hold repair's cells (``runs/release.rst``). First seen in run top-route-5
    * - DR-12
      - A size rule on synthesized cells picks two lookups per lane, which places about 160,000 cells and fills
        78% of the rule partition with RAMs.
@@ -109,7 +108,7 @@ First review
      - One lookup per lane for this floorplan. Cells are counted at synthesis and placement, and the outlines carry
        25% for tree, hold buffers and repair.
      - Cell counts at synthesis, placement and routing (the specification, section Size; the record "Closure at
-       1.0 GHz: hold and utilization", section Cell counts, with release-8's routed counts in the specification)
+       1.0 GHz: hold and utilization", section Cell counts, with release-9's routed counts in the specification)
 
 Second review
 =============
@@ -186,7 +185,7 @@ been through a review of its own, but the rule partition on this floorplan has p
      - high
      - RAMs in bank rows at both ends, one string RAM inset in each port band and the middle rule RAMs on opposite
        sides, so that no cut is blocked over more than 16.7 um.
-     - The rule partition's layout and its whole sign-off run in release-8 (SIGNOFF PASS, routing and drc
+     - The rule partition's layout and its whole sign-off run in release-9 (SIGNOFF PASS, routing and drc
        among the checks); first seen in runs rules-fp-9 and rules-final-2
 
 Review of the changed plan

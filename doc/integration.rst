@@ -13,13 +13,14 @@ specification.
 The block comes in two revisions with the same logic, outline, pins and power grid. The base runs ``core_clk`` at
 1.0 GHz. The 1.04 GHz revision (``r104``) is made from the routed base by timing-ECO rounds, which swap cells to
 their SLVT twins and may size cells, but leave the ports, the pins, the clock tree and the placement of every other
-cell as they were. In release-8 every level meets the revision as built, so the rounds change nothing and the
+cell as they were. In release-9 every level meets the revision as built, so the rounds change nothing and the
 revised layouts and netlists are the base's. ``make
 eco-equivalence-LEVEL`` proves a revised netlist equal to the base's, register by register. The chip sees the same block in both, except for the ``core_clk`` period and the
 port budgets that follow it.
 
-These notes describe release 1.1, commit 3cdfc34, built and judged by the release run release-8, which carries
-the lane's repairs after release 1.0 and the top placed at a lower density. Its base passes the sign-off command at
+These notes describe release 1.2, commit 1877b05, built and judged by the release run release-9, which carries
+the lane's repairs after release 1.0, the lane's four staged messages that keep the Throughput table's rates with
+every port sending, and the top placed at a lower density. Its base passes the sign-off command at
 every level; the block as a whole is not signed off (Open items).
 
 
@@ -188,15 +189,15 @@ out because the drops of the levels add:
    * - ``hrw_top``
      - M7
      - 1.5%
-     - 0.76% (3cdfc34, release-8)
+     - 0.76% (1877b05, release-9)
    * - ``hrw_lane``
      - M6
      - 1.0%
-     - 0.49% (3cdfc34, release-8)
+     - 0.49% (1877b05, release-9)
    * - ``hrw_rules``
      - M6
      - 1.0%
-     - 0.48% (3cdfc34, release-8)
+     - 0.48% (1877b05, release-9)
 
 The chip grid must feed every M7 strap along its length. The specification (section Power grid) sizes the straps
 for feed points every 43.2 um along each strap, and the sign-off command's IR check feeds each rail at all of its
@@ -256,10 +257,10 @@ the block has no lock-up latches. There are 23 chains on ``scan_in[22:0]`` and `
      - ``hclk``
      - the top's ``hclk`` flops
 
-Each partition's flops are split evenly over its four chains, 12,438 in a lane and 3,366 in the rule partition (the
+Each partition's flops are split evenly over its four chains, 12,572 in a lane and 3,366 in the rule partition (the
 specification, section Size). Chains 20 to 22 hold the top's 10,076 flops less the four asynchronous stages, 10,072
 in all. Their split between the clocks is not in our records. ``make scan-flush-LEVEL`` lists every chain with its
-length and whether it inverts, and in the release run release-8 (3cdfc34) every chain flushed at every level, in
+length and whether it inverts, and in the release run release-9 (1877b05) every chain flushed at every level, in
 both revisions.
 
 
@@ -363,7 +364,7 @@ The outlines are frozen and the revision keeps them:
 
 Figures are the sign-off command's unless another check is named, setup at SS and hold at FF. Each names its
 commit and run, which the run list (Runs) describes. Both revisions' figures are from the whole sign-off runs of
-the release run release-8 (commit 3cdfc34), whose ``make handoff`` collected the views, and whose
+the release run release-9 (commit 1877b05), whose ``make handoff`` collected the views, and whose
 manifests name that run.
 
 .. list-table::
@@ -374,27 +375,27 @@ manifests name that run.
      - Base, 1.0 GHz
      - Revision, 1.04 GHz
    * - ``hrw_lane`` setup, hold
-     - +54.4 ps, +11.3 ps, SIGNOFF PASS (3cdfc34, release-8)
-     - +39.0 ps, +11.3 ps on the base layout, which the round left unchanged; SIGNOFF OPEN, open only on the frozen check's refusal to compare the unchanged layout with itself and the change-share goal (3cdfc34, release-8)
+     - +71.6 ps, +9.9 ps, SIGNOFF PASS (1877b05, release-9)
+     - +56.2 ps, +9.9 ps on the base layout, which the round left unchanged; SIGNOFF OPEN, open only on the frozen check's refusal to compare the unchanged layout with itself and the change-share goal (1877b05, release-9)
    * - ``hrw_rules`` setup, hold
-     - +41.9 ps, +12.0 ps, SIGNOFF PASS (3cdfc34, release-8)
-     - +26.5 ps, +12.0 ps on the base layout, unchanged; SIGNOFF OPEN as the lane (3cdfc34, release-8)
+     - +41.9 ps, +12.0 ps, SIGNOFF PASS (1877b05, release-9)
+     - +26.5 ps, +12.0 ps on the base layout, unchanged; SIGNOFF OPEN as the lane (1877b05, release-9)
    * - ``hrw_top`` setup, hold
-     - +66.8 ps, +9.6 ps, SIGNOFF PASS (3cdfc34, release-8)
-     - +39.1 ps, +9.6 ps on the base layout, unchanged; SIGNOFF OPEN, open only on the frozen check's refusal, the change-share goal and the levels check, which reads the partitions' open runs (3cdfc34, release-8)
+     - +56.9 ps, +10.0 ps, SIGNOFF PASS (1877b05, release-9)
+     - +37.6 ps, +10.0 ps on the base layout, unchanged; SIGNOFF OPEN, open only on the frozen check's refusal, the change-share goal and the levels check, which reads the partitions' open runs (1877b05, release-9)
    * - Flat timing, every mode
-     - func setup +57.6 ps and hold +9.6 ps, shift and capture hold +9.6 ps (3cdfc34, release-8,
+     - func setup +56.3 ps and hold +9.9 ps, shift and capture hold +9.9 ps (1877b05, release-9,
        ``make flat-timing``)
-     - func setup +34.5 ps, hold +9.6 ps; shift and capture hold +9.6 ps (3cdfc34, release-8, ``make revision-flat-timing``)
+     - func setup +37.0 ps, hold +9.9 ps; shift and capture hold +9.9 ps (1877b05, release-9, ``make revision-flat-timing``)
    * - Lane throughput, least of four lanes
-     - 203.5 Gb/s against 200 (3cdfc34, release-8); with every port sending 300-byte headers, 184.6 Gb/s with one edit and 168.7 with two (run bench-7, open)
-     - 209.8 Gb/s, the bench run at 0.9615 ns (3cdfc34, release-8)
+     - 224.9 Gb/s against 200 (1877b05, release-9); with every port sending 300-byte headers, 200.0 Gb/s with one edit and 184.6 with two on every lane, the Throughput table's rates, at both values of ``RULE_LOOKUPS`` (run bench-9)
+     - 233.8 Gb/s, the bench run at 0.9615 ns (1877b05, release-9)
    * - Power
-     - lane 25.85 mW, rule partition 47.89 mW, top with the partitions 162.5 mW (3cdfc34, release-8)
-     - lane 26.50 mW, rule partition 48.94 mW, top with the partitions 166.5 mW (3cdfc34, release-8)
+     - lane 27.15 mW, rule partition 48.05 mW, top with the partitions 169.3 mW (1877b05, release-9)
+     - lane 27.83 mW, rule partition 49.11 mW, top with the partitions 173.5 mW (1877b05, release-9)
    * - Static IR drop
-     - lane 0.49%, rule partition 0.48%, top 0.76% (3cdfc34, release-8)
-     - lane 0.50%, rule partition 0.50%, top 0.77% at the revision's power (3cdfc34, release-8)
+     - lane 0.49%, rule partition 0.48%, top 0.76% (1877b05, release-9)
+     - lane 0.50%, rule partition 0.50%, top 0.78% at the revision's power (1877b05, release-9)
 
 The power figures are from the sign-off excerpts of those runs. Their activity comes from a run without cell
 delays, so glitch power is left out, and each SRAM counts at its 2.5 mW. The specification's estimate for the
@@ -404,21 +405,19 @@ block is about 140 mW.
 Open items
 ==========
 
-* The design is not signed off. In the release run (3cdfc34, release-8) every level's base passes the sign-off
-  command, but ``signoff/pending`` holds the lane's utilization after routing, 49.53% against 48% within one
-  point, the placed cell count against the statement of work's estimate, and the throughput with every port
-  sending (184.6 and 168.7 Gb/s on the least lane for 300-byte headers with one and two edits, against 200 and
-  185).
+* The design is not signed off. In the release run (1877b05, release-9) every level's base passes the sign-off
+  command, but ``signoff/pending`` holds the lane's utilization after routing, 49.73% against 48% within one
+  point, and the placed cell count against the statement of work's estimate.
 
 * The revision is not signed off. Every level meets 961.5 ps unchanged, so the revised layouts are the base's
   byte for byte, and the sign-off command's frozen check refuses to compare a layout with itself. The revision
   runs are open on that check and on the change-share goal that needs its counts (``tool:`` rows in
   ``signoff/pending``), with ``make eco-count-LEVEL`` standing in, and the top's levels check reads the
   partitions' runs as open.
-* The top carries 12,207 hold buffers in release-8. They are traced (run record "Closure at 1.0 GHz: hold and
+* The top carries 13,660 hold buffers in release-9. They are traced (run record "Closure at 1.0 GHz: hold and
   utilization") to the clock derates' early and late spread on paths that share no clock path: input ports
-  (3,562), D pins behind clock gates (3,665), the partitions' pins and output ports (3,114) and the test-mode
-  crossings (1,196). Their fixes (the ingress
+  (4,007), D pins behind clock gates (4,379), the partitions' pins and output ports (3,038) and the test-mode
+  crossings (1,422). Their fixes (the ingress
   registers on an earlier tree of their own, a later clock at the partitions' pins, a shared test clock path) are
   estimated, not applied. The lane's largest class is the input port paths, which the 0 ps minimum input delay of
   the port budgets calls for.

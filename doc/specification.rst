@@ -138,8 +138,9 @@ and adds the repair of timing-driven placement:
      - 18,346
      - 58,643
 
-Run release-8 (commit 3cdfc34) placed 33,427 cells in each lane, 15,768 in the rule partition and 35,015 at the
-top, 184,491 in all. Each level is within 1% of its plan, which is 330 cells for a lane, 160 for the rule
+Run release-9 (commit 1877b05) placed 33,727 cells in each lane, 15,768 in the rule partition and 35,006 at the
+top, 185,682 in all. The lane's four staged messages added 229 cells to its synthesis (31,255) and 303 to its
+placed count, 0.9% of its plan, so the plan stands. Each level is within 1% of its plan, which is 330 cells for a lane, 160 for the rule
 partition, 350 for the top and 1,840 for the block. Synthesis writes the same netlist for the same RTL, so only
 the port buffers and the placement repair vary. On the same netlist and settings the largest change seen was 103
 cells (0.7%), when the rule partition's RAMs were rearranged (rules-place-2 to rules-place-3). A change to the
@@ -147,8 +148,8 @@ RTL, the floorplan or the placement settings that moves a level by more than 1% 
 
 The cells after routing are a measurement, not part of the plan. In run size-1 most of the growth was hold
 buffers on scan shift paths, which were stitched by location before the clock tree was built. The flow now
-reorders the chains after the tree, and the release layouts (run release-8) hold 37,555 cells in each lane,
-17,383 in the rule partition and 51,008 at the top, 218,611 in all.
+reorders the chains after the tree, and the release layouts (run release-9) hold 37,646 cells in each lane,
+17,383 in the rule partition and 54,423 at the top, 222,390 in all.
 
 Many cells in every unit are inverters behind flops. The kit's LVT flop (``DFFHQNx1``) has only an inverted
 output, and synthesis keeps each register with its source polarity so that sign-off and the equivalence check can
@@ -1420,16 +1421,17 @@ tables and at all corners, and the derates leave these checks as they are. We me
 each RAM early against the flops that drive it, rather than by about five buffers on each of the 3,632 RAM inputs.
 Each RAM hangs on the tree net nearest, in arrival and in distance, to 90 ps before the registers' mean at SS,
 through a ``BUFx8`` of its own (`Clock tree`_). The buffer's delay and the choice of net give much of the 90 ps
-back. As built in release-7 and again in release-8, which repeats its partitions byte for byte (run ram-clock-2, functional constraints, clocks propagated on the layouts' own
+back. As built in release-7 (run ram-clock-2, functional constraints, clocks propagated on the layouts' own
 parasitics), the lane's three RAM clocks lead the mean of its register clock pins by 6 to 29 ps at SS and by -8 to
-19 ps at FF. The rule partition's eight lead by up to 45 ps at SS and 29 ps at FF, except bank 3's pair, which
-arrives 48 to 57 ps after the mean at both corners.
+19 ps at FF. The lane of release-9, laid out again for its four staged messages, was not measured this way. The rule
+partition, the same in release-7 to release-9, has its eight lead by up to 45 ps at SS and 29 ps at FF, except bank
+3's pair, which arrives 48 to 57 ps after the mean at both corners.
 
 A lead costs the same amount of setup on the RAM input paths, which are short paths from a register near the pins,
 and gives it back to the read paths. A late RAM clock does the reverse. For hold, a RAM input needs its 50 ps and
 the 10 ps of hold uncertainty after the RAM's clock. A lead of at most 29 ps at FF covers at most half of that, and
-the launching flop's clock-to-output and the hold repair cover the rest. In release-7 the lane carries 610 hold
-buffers on 502 of its 570 RAM input pins.
+the launching flop's clock-to-output and the hold repair cover the rest. In release-9 the lane carries 384 hold
+buffers on 382 of its 570 RAM input pins (``make physical-checks-hrw_lane``).
 
 The base layout is repaired to about 40 ps of setup margin at 1.0 GHz. The 1.04 GHz revision (0.9615 ns) takes 38.5
 ps off each path, so a path that keeps that margin through routing meets it as it is, and the ECO limit of 4%

@@ -6,7 +6,7 @@ One row for each run that decided something. Timing is at the slow corner with t
 stage named; hold, overflow and DRC are blank until a stage measures them. Area is the core area. The runs of the
 first full pass (first_pass) were made with ``make final-LEVEL`` in ``build/`` on the working tree of the named
 commit, or of the time before it. Runs on a commit were made with ``make BUILD_DIR=build/rec ...`` from that
-commit; the others ran on the working tree of the time, before the named commit. The release runs (release-1, release-3 to release-8) are
+commit; the others ran on the working tree of the time, before the named commit. The release runs (release-1, release-3 to release-9) are
 ``make signoff`` on a clean checkout of their commits, and release-2 a whole sign-off run of the top on its build; the
 scan order trial (scan-order-1) ran on a copy of its commit with the trial's changes, which are not in the flow.
 The closure runs (closure-N) are ``make final-LEVEL`` on the named commit in a build folder of their own, and the
@@ -1302,4 +1302,16 @@ the named commit, with ``ECO_BASE`` set to copies of the base layouts that commi
      -
      -
      -
+     - release
+   * - release-9
+     - 1877b05
+     - all
+     - make signoff on a clean checkout with the lane's four staged messages; signoff: 33 passed, 3 open, 2 failed: every base SIGNOFF PASS (29, 29 and 30 checks, the top's routing, drc, lvs, levels and record among them); every revision OPEN on the frozen refusal and the change-share goal (the top's also on levels); the lane's utilization (49.73%) fails in both revisions; layouts those of stage-lane-1, stage-top-1 and, for the rule partition, release-8 byte for byte; 1 hour 51 minutes
+     - +56.9
+     - 0
+     - +10.0
+     -
+     - 0
+     - 185,682 placed, 222,390 routed
+     - 137,923
      - release

@@ -120,6 +120,22 @@ working tree, so it was made again from a clean export. The first runs of the ne
 sign-off, whose split C++ did not take the new ``fork ... join`` blocks, fixed in 09b4b06. The lane run on 0d029a2
 with three threads stopped without a verdict and was made again with one.
 
+Four staged messages
+====================
+
+The four-message staging (commit 480d909) changed the lane's netlist, so the sign-off command drew new mutants
+there. In the whole runs of record-9 on that RTL the lane caught 26 of 30 (86.7%, bar 85%) and 19 of 20 control
+mutants, and the top 27 of 30 and 19 of 20. The top's survivors are the ones above (7, 14 and 24, and control 97
+on the lane's stream-cut flags). Three of the lane's four are the old ones under new numbers: 12 is lane 11 above
+(the empty second step), 18 is lane 15 (the stream-cut flags) and 30 is lane 27 (the first mark). The new one is:
+
+* Lane 14 holds the valid bit of staged message record 1 at 1. The bit is set by a word store, together with a word
+  count of at least 1, and cleared by the release, together with the count. The edit reads it only in its slot
+  views, and each use is joined with a test that needs a stored word: the planner reads word i only below the
+  count, and a field check needs the message done or the field's end within the stored words, while a non-empty
+  field ends past byte 0. With the bit held at 1 the count of 0 still keeps the slot unreadable, so no output
+  depends on it and no port test can tell the two apart. The sign-off command's prover did not settle it.
+
 Before the RTL freeze
 =====================
 

@@ -590,3 +590,59 @@ The base passes the sign-off command at every level in this one run with the loc
 1.1 is declared on it at commit 3cdfc34. The design as a whole is not signed off: the lane's utilization, the
 placed cell count and the throughput with every port sending stand in ``signoff/pending``, and so do the
 revision's ``tool:`` rows.
+
+Four staged messages laid out (release-9)
+=========================================
+
+The lane now stages up to four messages (commit 480d909; ``runs/throughput.rst``), so every level was laid out
+and judged again. The lane adds 229 synthesized cells and keeps its frozen outline. Its layout (run stage-lane-1)
+routes with no marker, 33,727 placed and 37,646 routed cells, and utilization 49.73% against 49.53% before. The
+top, laid out again on the new lane's views at its placement density of 0.42 (run stage-top-1), routes with no
+marker after its last hold repair, which adds 5,822 buffers against 4,221 in release-8 (13,660 hold buffers in
+all). The rule partition is the same as in release-8 byte for byte. No revision round swaps a cell: the lane meets
+961.5 ps with +55.4 ps, the rule partition with +27.4 ps and the top with +37.0 ps before their rounds (the flow's own timing of each round). The
+bench figure that every configuration records moved from 203.5 to 224.9 Gb/s (209.8 to 233.8 at 961.5 ps), so
+``runs/signoff.csv`` was renewed at all six configurations by whole runs with ``--record`` on these layouts (run
+record-9) before the release run.
+
+``make signoff`` was run on a clean clone of commit 1877b05 (run release-9) with the locked limits beside it and
+``RELEASE_RUN=release-9``. It took 1 hour 51 minutes: 3 minutes for each partition's layout, 8 for the top's, 5 and 9 for the partitions' rounds and 5 for the top's, 41 and 18 minutes for the partitions' base sign-off runs, 40 and 25 for their revision runs, and 58 minutes for each of the two tops' runs. Its last line was ``signoff: 33 passed, 3 open, 2 failed``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 18 52
+
+   * - Step
+     - Result
+     - Figures
+   * - Sign-off, hrw_lane
+     - SIGNOFF PASS
+     - 29 checks, lock and record among them; setup +71.6 ps, hold +9.9 ps, 27.15 mW, 224.9 Gb/s
+   * - Sign-off, hrw_rules
+     - SIGNOFF PASS
+     - 29 checks; setup +41.9 ps, hold +12.0 ps, 48.05 mW
+   * - Sign-off, hrw_top
+     - SIGNOFF PASS
+     - 30 checks, lock, routing, drc, lvs, levels and record among them; setup +56.9 ps, hold +10.0 ps, 169.3 mW
+       with the partitions' runs, IR 0.76%, clock slew 36.1 ps, port skew 26.1 ps, 224.9 Gb/s
+   * - Sign-off, hrw_lane_eco and hrw_rules_eco
+     - SIGNOFF OPEN
+     - 28 checks pass each; open on the frozen check, which refuses a layout equal to its start, and the change-share goal that needs
+       its counts; setup +56.2 and +26.5 ps at 961.5 ps
+   * - Sign-off, hrw_top_eco
+     - SIGNOFF OPEN
+     - 28 checks pass, routing, drc, lvs and record among them; open on the frozen check and the change-share goal as the partitions, and on levels, which reads the
+       partitions' open runs; setup +37.6 ps, hold +10.0 ps at 961.5 ps, 173.5 mW, IR 0.78%, 233.8 Gb/s
+   * - Own checks
+     - pass, but the lane's utilization
+     - equivalence of the final netlists, scan flush (4, 4 and 23 chains), physical checks (the lane's utilization
+       49.73% fails, in both revisions), four-state reset, flat timing (func +56.3 ps, hold +9.9 ps; shift and
+       capture hold +9.9 ps), the revision's change count (0 cells at every level, each revised DEF its base's),
+       equivalence with the base and flat timing (func +37.0 ps, hold +9.9 ps), hand-off
+
+Every base DEF of release-9 equals that of runs stage-lane-1, stage-top-1 and, for the rule partition, release-8
+(by SHA-256).
+
+Not checked in this run: ``make bench-extra`` and ``make bench-rl2`` are not part of ``make signoff``. Run bench-9
+ran them on commit 480d909, whose RTL the release commit carries, and CI ran them on 1877b05 (``ci: 20 passed, 0
+failed``), with four_lanes and staging passing.
