@@ -1315,3 +1315,15 @@ the named commit, with ``ECO_BASE`` set to copies of the base layouts that commi
      - 185,682 placed, 222,390 routed
      - 137,923
      - release
+   * - release-9-bars
+     - 1877b05
+     - all bases
+     - ``signoff run signoff/LEVEL.toml --release`` on the release-9 build: hrw_lane, hrw_rules and hrw_top SIGNOFF PASS (29, 29 and 30 checks), the same checks and items as release-9's runs
+     - +56.9
+     -
+     - +10.0
+     -
+     - 0
+     -
+     -
+     - release

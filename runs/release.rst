@@ -646,3 +646,32 @@ Every base DEF of release-9 equals that of runs stage-lane-1, stage-top-1 and, f
 Not checked in this run: ``make bench-extra`` and ``make bench-rl2`` are not part of ``make signoff``. Run bench-9
 ran them on commit 480d909, whose RTL the release commit carries, and CI ran them on 1877b05 (``ci: 20 passed, 0
 failed``), with four_lanes and staging passing.
+
+Release bars of release-9
+-------------------------
+
+``signoff run signoff/LEVEL.toml --release`` was run on the release-9 build for the three base configurations, each
+with a folder of its own, the top's once the release run had ended; the excerpts are
+``runs/signoff/release_LEVEL.txt``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 60
+
+   * - Configuration
+     - Last line
+     - Notes
+   * - hrw_lane
+     - SIGNOFF PASS
+     - 29 checks passed, 29 minutes at 4 jobs; the same checks and items as the run without ``--release``
+   * - hrw_rules
+     - SIGNOFF PASS
+     - 29 checks passed, 19 minutes at 3 jobs; the same checks and items
+   * - hrw_top
+     - SIGNOFF PASS
+     - 30 checks passed, drc, lvs and levels among them, 58 minutes at 6 jobs; the same checks and items
+
+``--release`` was not run on the three revision configurations, which hold open rows in ``signoff/pending`` and so
+could only fail on them. The base passes the sign-off command at every level in this one run with the locked limits
+in place, and release 1.2 is declared on it at commit 1877b05. The design as a whole is not signed off: the lane's
+utilization and the placed cell count stand in ``signoff/pending``, and so do the revision's ``tool:`` rows.
